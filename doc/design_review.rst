@@ -1,0 +1,211 @@
+========================
+GRUNDY-LSQ design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by reviewers who had no part in it, working
+concrete cases through it step by step, and each finding was then fixed in the plan or given
+the reason why it needs no fix, as the following table shows.
+
+Rows R1 to R17 come from the first reading and rows S1 to S5 from a second one. Rows P1 and P2
+record changes to the plan that no finding names. The fixes stand in the specification. The
+cover names the testbench run, the model run by ``make model``, or the layout run that will
+show the case. None of these runs has been made yet, and each run record in ``runs/`` names
+the rows that it closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - R1
+     - Load A of a group returns while load B of the same group is between its order lookup
+       and its entry. B never sees A's completion, never returns, and the whole group stops
+       behind it.
+     - serious
+     - The plan compared every grant with the pointers in flight. That is now replaced by the
+       return chain in the top (row S5), which holds order and readiness in one place, so no
+       completion can be missed.
+     - directed (predecessor returned in each cycle of the successor's dispatch), pipeline
+       model
+   * - R2
+     - Two loads of one group are accepted in consecutive cycles. The second needs the entry
+       number of the first at its lookup, but the slice picks it only later.
+     - serious
+     - The top assigns entries from a free vector per slice and sends the entry with the
+       dispatch.
+     - random (back-to-back loads of one group to different slices), with an assertion that
+       the top's free vectors equal the slices' valid vectors
+   * - R3
+     - A successor may start only after its predecessor's port handshake, so one group gets
+       about one return in six or seven cycles.
+     - serious
+     - Superseded by S5. The return chain grants one group's ready items in consecutive
+       cycles.
+     - group
+   * - R4
+     - A load selects a store, then waits under a fence or loses the SRAM port while the
+       store drains and its entry is reused. The load reads the new store's data.
+     - serious
+     - The forward copy runs right after the select, even under a fence, and a store's entry
+       stays allocated until every forward read that selected it has finished. Holding the
+       store alone would deadlock against the fence.
+     - directed (store, fence, load to one sector with the entry reused, and a drain accepted
+       in each cycle of a forward), pipeline model
+   * - R5
+     - STORE then LOAD to the same bytes in consecutive cycles into one slice. The load's age
+       row lacks the store, so it selects an older store and returns stale data.
+     - serious
+     - The allocation is registered at the end of the compare cycle, so the next access finds
+       it in the array and its age row includes it. The plan's separate bypass is not needed.
+     - directed (back-to-back dependent pairs in every order of load and store), pipeline
+       model
+   * - R6
+     - A fence's age row still points at an entry that was freed and taken by a younger load
+       of its group. The fence waits for the load and the load for the fence.
+     - serious
+     - At allocation of entry k, column k is cleared in every row.
+     - random (fences with heavy entry turnover), with an assertion that no age bit points at
+       a younger or invalid entry
+   * - R7
+     - The receiver drops ``ret_ready`` or ``l1_req_ready`` while a beat is presented. An
+       output register that sees the ready a cycle late loses the beat or sends it twice.
+     - serious
+     - Both ready inputs drive the hold enable of their output registers directly, within
+       433 ps and 348 ps.
+     - random and directed (random ready patterns, every beat counted once), first top trial
+       run (timing of both ready paths)
+   * - R8
+     - A fabric reset turns texture beats into zeros, and a reset net on 1,088 flops at 1 GHz
+       is large.
+     - serious
+     - The texture stages have no reset and the fabric reset is removed, so ``tex_out``
+       equals ``tex_in`` two cycles later at all times.
+     - every run checks the two-cycle delay on every beat, reset (through core resets)
+   * - R9
+     - An SRAM standing next to the spine in a slice about 54 um tall leaves about 840 tracks
+       for some 740 east-west wires beside the slice's pins, and the default halo does not
+       fit.
+     - serious
+     - The plan turned the SRAMs by 90 degrees, which S3 withdraws. The SRAMs stand upright
+       with their pin edge facing a logic band of at least 18 um and halos of at most 2 um.
+       They block M1 to M4 only, so east-west wires pass over them on M6.
+     - first slice trial run (global-route overflow and pin access)
+   * - R10
+     - The spine lacks vertical tracks for about 1,270 bus wires, a spine net cannot reach M7
+       over a slice, and the south pins (832 with the present port list) must fit the spine.
+     - serious
+     - Two plain channels of at most 12 um flank the spine, each bus is merged or tapped at
+       each slice row, and south and north pins use M5 and M7.
+     - first top trial run (global-route overflow and pin placement)
+   * - R11
+     - Loads that all miss at an L1 latency of 8N hold an entry for about 8N + 12 cycles, so
+       384 entries carry at most 384 / 396 = 97% of a load stream at N = 48, and less with
+       random hashing. The forwarding workload hides this.
+     - serious
+     - None, because the entries set both the capacity and the latency covered. The bound is
+       derived in the specification, ``miss_accept_pct`` is reported, and the shortfall is
+       listed as a miss in ``signoff/pending``.
+     - miss
+   * - R12
+     - The 2.4% drop budget was not shared between the levels, although their drops add. A
+       50 um checkerboard gives each rail one bump per 5,000 um2, which leaves a slice's own
+       drop small.
+     - minor
+     - 2.0% for the top and 0.4% for a slice, with each bump fed over its whole pad.
+     - first slice trial run and first top trial run (static IR)
+   * - R13
+     - The first latency table left out the return SRAM write and did not define its cycles.
+     - minor
+     - The staged word goes into the slice return register on its grant, the SRAM is written
+       only when the word is not granted in its offer cycle, and the cycle convention is
+       stated.
+     - latency
+   * - R14
+     - The slice is tested where it stands, so its netlist runs eight times in gate
+       simulation, which may not fit the machine.
+     - minor
+     - None unless it fails, and then ``lsq_slice`` gets a bench of its own.
+     - not covered yet, the first gate-level simulation of the top netlist (run time and
+       memory)
+   * - R15
+     - A hot sector with alternating stores and forwarded loads keeps a drain read off the
+       store SRAM.
+     - minor
+     - A drain read beats a forward read after losing four times in a row (limited by S2).
+     - directed (hot sector)
+   * - R16
+     - All-miss traffic puts exactly one request per cycle on the L1 link.
+     - minor
+     - None needed, because the link sustains one request per cycle while ``l1_req_ready`` is
+       high.
+     - miss, random (``l1_req_ready`` stalls)
+   * - R17
+     - A fence holds an entry in all eight slices until its acknowledgment returns, which
+       lowers the capacity for other accesses.
+     - minor
+     - Stated with the throughput bound in the specification.
+     - random (fence-heavy traffic, accept rate recorded)
+   * - S1
+     - Store S writes bytes 0-7 and store S2 bytes 4-7 of one sector. Load L of bytes 0-3
+       selects S but its forward read waits. Both drains are accepted, S2 is freed, and S
+       stays for L. Load M of bytes 4-7 then finds only S and takes its old bytes.
+     - serious
+     - A drained store is left out of every new match. Its entry is kept only for the loads
+       that had already selected it.
+     - directed (this sequence), pipeline model
+   * - S2
+     - A drain read has lost four times when six stores arrive in consecutive cycles. The
+       override takes the port from the fifth store's allocation write, which cannot wait, so
+       its entry keeps an older store's data.
+     - serious
+     - An allocation write always wins. The override beats only forward reads, and drains
+       cannot starve because allocation stops when the slice is full.
+     - directed (drain waiting while stores arrive back to back), random
+   * - S3
+     - An SRAM turned by 90 degrees has its fins and gates across those of the standard
+       cells, which cannot be made in a FinFET process. The abstract has no transistors, so
+       DRC and LVS pass and the fault shows only with the real macro.
+     - serious
+     - The SRAMs are placed R0, or MY in a mirrored slice, and the floorplan check in CI
+       rejects every 90-degree turn. R180 and MX would also be legal but are not needed.
+     - first slice trial run, with the floorplan check on macro orientation
+   * - S4
+     - Load A is granted the return path but its return SRAM read keeps losing to fills.
+       Load B of the same group, in another slice, is granted next with its word staged and
+       reaches the port first.
+     - serious
+     - A slice offers only a word that is already staged or in its return SRAM. The top never
+       sends a fill and an SRAM read grant to one slice in one cycle, every source has a
+       fixed latency after its grant, and the top orders the landing slots.
+     - directed (fills to one slice in every cycle after a grant, with a forwarded successor
+       in another), random, message model
+   * - S5
+     - One group alone streams loads. A successor may request only after its predecessor's
+       grant, so the group gets at most one return every two cycles, and the mixed-group
+       goal does not show it.
+     - serious
+     - Return order is kept by a chain in the top, slices offer words without waiting for
+       predecessors, and the chain fetches each group's next item one grant ahead.
+       ``group_return_pct`` has a goal of at least 90.
+     - group
+   * - P1
+     - The plan gave a fence an entry in every slice without saying which, so the fence unit,
+       the return chain and the release would need eight entry numbers per fence.
+     - minor
+     - A fence takes the lowest entry number that is free in all eight slices and waits at
+       ingress until one is.
+     - directed (fence when the lowest free entries differ between slices), random
+   * - P2
+     - In the plan's return SRAM order a return read could lose to fills without limit, and a
+       fill that met a busy SRAM had no place to wait unless ``l1_rsp_ready`` fell.
+     - minor
+     - The top keeps grant reads and fills to one slice in different cycles, the write-back of
+       a staged word yields to both, and ``l1_rsp_ready`` is high outside reset.
+     - miss, random, directed

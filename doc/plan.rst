@@ -1,0 +1,745 @@
+=========================
+GRUNDY-LSQ specification
+=========================
+
+1 Design
+========
+
+GRUNDY-LSQ is the load-store ordering queue of one GPU shader core. It accepts one
+32-byte sector access per core cycle on a valid/ready request port, keeps every access in
+order against older accesses to the same bytes, sends load misses and store drains to the L1,
+and returns load data in acceptance order per thread group. It is built on ASAP7 for 1.2 GHz
+as the top level ``lsq_top`` with eight instances (``u_slice_0`` to ``u_slice_7``) of one
+hardened partition ``lsq_slice``.
+
+In normal operation an access is registered at the request port, decoded and hashed to one of
+eight address-interleaved slices. The top picks a free entry of that slice and dispatches the
+access down the spine. The slice compares the new access with every entry it holds in one
+cycle. A load whose bytes are all written by the youngest older overlapping store takes its data
+from the store-data SRAM (forwarding). Any other load waits for the stores it overlaps and then
+misses to the L1. A store drains to the L1 once the older accesses it overlaps are out of the
+way. Load words wait in the slice's staging register or return-data SRAM until the top grants
+them the return port in their group's order.
+
+FENCE and BARRIER take one entry in every slice and retire by comparing group and age with the
+older entries, without counters. Configuration is written and read in-band with CFG_WRITE and
+CFG_READ on the request port. A March C- BIST engine in every slice tests both SRAMs.
+
+A 544-bit texture bus from the L2 crosses the block from west to east on its own clock
+``fab_clk``. It passes through two register stages inside the block, has no reset, and shares
+no logic with the queue.
+
+2 Levels, clocks and modes
+==========================
+
+The names in the following table are used alike by the RTL, the constraints, the flow and
+the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``lsq_top``
+     - slices ``u_slice_0`` to ``u_slice_7``, top logic in the spine
+   * - Partition
+     - ``lsq_slice``
+     - hardened once, placed eight times, west column mirrored (MY)
+   * - Core clock
+     - ``core_clk``
+     - 833 ps (1.2 GHz) at SS 0.63 V 100 C, uncertainty 25 ps setup and 8 ps hold
+   * - Fabric clock
+     - ``fab_clk``
+     - 1,000 ps, asynchronous to ``core_clk``, texture stages only, uncertainty 30 ps
+       setup and 8 ps hold
+   * - Core reset
+     - ``core_rst_n``
+     - active low, asynchronous at the pin, synchronized in the top
+   * - Functional mode
+     - ``func``
+     - ``scan_en`` low
+   * - Shift mode
+     - ``shift``
+     - ``scan_en`` high, both clocks at 100 MHz
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 104 chains at the top (8 of its own, 12 per slice)
+   * - Layers
+     - slice, top
+     - M1 to M6 in a slice, M1 to M7 in the top, M8 and M9 for supply only
+   * - Cell mix
+     - SLVT, LVT
+     - SLVT on at most 25% of the cells, LVT unrestricted
+
+The slice has only ``core_clk``. The fabric domain has no reset (section 12).
+
+3 Interfaces
+============
+
+Every port of ``lsq_top`` and of ``lsq_slice``, the handshake rules, the opcodes, the
+configuration registers and the outcome wherever two requests meet on one address or resource
+are given in the interface specification. The following table summarizes the interfaces of
+``lsq_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 14 30
+
+   * - Interface
+     - Prefix
+     - Die edge
+     - Clock
+     - External delay
+   * - Request
+     - ``req_``
+     - south
+     - ``core_clk``
+     - 375 ps in and out
+   * - Return
+     - ``ret_``
+     - south
+     - ``core_clk``
+     - 375 ps in and out
+   * - L1 link
+     - ``l1_req_``, ``l1_rsp_``
+     - north
+     - ``core_clk``
+     - 460 ps in and out
+   * - Texture bus
+     - ``tex_in``, ``tex_out``
+     - west in, east out
+     - ``fab_clk``
+     - 500 ps in and out
+   * - Scan
+     - ``scan_``
+     - south
+     - 100 MHz in ``shift``
+     - 2.5 ns in ``shift``
+
+Every output is driven by a register and every input lands in a register, with two
+exceptions. ``ret_ready`` and ``l1_req_ready`` drive the hold enable of their output registers
+directly, so that a beat is neither lost nor sent twice when the receiver stalls.
+
+4 Ordering rules and memory semantics
+=====================================
+
+Two accesses overlap when they address the same sector and their byte masks intersect. Every
+load returns, for each byte in its mask, the value of the youngest store accepted before it
+that wrote the byte, or the L1 value if there is none. Stores are thus applied in acceptance
+order and a load sees memory as it stood at its own acceptance, across all groups. The L1 sees
+every store exactly once, and overlapping writes reach it in acceptance order. A load
+that misses sends exactly one read, and a forwarded load sends none.
+
+A sector maps to exactly one slice, so every hazard is resolved inside one slice by the
+following rules.
+
+1. A load whose bytes are all written by the youngest older overlapping store that has not
+   drained takes that store's data, unless ``CTRL.FWD_DISABLE`` is set. The forward copy runs
+   right after the select, even while a fence holds the load.
+2. Any other load that overlaps older undrained stores waits until each of them has drained,
+   and then misses to the L1.
+3. A store drains only after every older overlapping load has sent its L1 read or received
+   its forwarded data, and every older overlapping store has drained.
+4. A store has drained when its drain request has left the slice for the top's miss path.
+   That path is first in, first out for each slice, so the L1 accepts one slice's requests in
+   the order the slice sent them. A drained store is no longer matched by newer loads. Its
+   entry stays allocated until the L1 link accepts the drain and every forward read that
+   selected the store has finished.
+5. After a FENCE or BARRIER of group g, every younger access of group g sends no L1 request
+   and no return until the fence has completed. Forward copies are not held.
+
+A FENCE is acknowledged once every older access of its group has completed, and a BARRIER once
+every older access of every group has completed. A LOAD completes when its word is handed to
+the return path after its grant, a STORE when the L1 link has accepted its drain and no forward
+read still needs it, and a FENCE or BARRIER when its acknowledgment is handed to the return
+path. An entry is freed at completion.
+
+5 Units and pipeline
+====================
+
+5.1 Top
+-------
+
+The top contains the request input register, decode and hash, the configuration registers, the
+free vector of every slice, the per-group return chain, the dispatch registers in the spine,
+the return arbiter, output FIFO and return registers, the per-slice miss holding registers and
+the L1 arbiter, the fill path, the fence unit, the BIST sequencer, the core reset synchronizer
+and the two texture stages.
+
+The slice of an access is ``addr[7:5] ^ addr[10:8] ^ addr[13:11] ^ addr[16:14]``. The top
+assigns the lowest free entry of the target slice and sends it with the dispatch. A FENCE or
+BARRIER takes the lowest entry number that is free in all eight slices and is dispatched to all
+of them at once. Slices report freed entries one per cycle, and the top marks them free again.
+An access that has no entry waits at ingress with ``req_ready`` low behind it.
+
+5.2 Slice
+---------
+
+The slice contains its input register, the entry array in flops, the compare and select logic,
+the age and dependency matrices, the miss and drain scheduler, the staging and return
+registers, the two SRAM wrappers and its BIST engine.
+
+Each entry holds valid, kind, sector address (35 bits), mask (32), group (6), tag (8), state,
+forward source (6), forward read count (6), an age row of N bits and a dependency row of N
+bits. At allocation of entry k, row k of the age matrix is set from the valid vector and column
+k is cleared in every row. The allocation is registered at the end of the compare cycle, so the
+access in the next cycle already finds it in the array and no bypass is needed.
+
+The dependency row of a new entry holds the entries it must wait for. For a load these are the
+overlapping undrained stores and the fences of its group. For a store they are the overlapping
+loads that have neither sent their read nor received forwarded data, the overlapping undrained
+stores and the fences of its group. A fence has none. Column j is cleared when entry j sends its
+read, lands its forward copy, drains, is released or is freed. A load that forwards ignores its
+row.
+
+In the compare cycle every valid entry is checked for overlap with the new access and, for a
+load, for covering its mask. Drained stores are left out. In the select cycle the youngest
+overlapping store is chosen from the age matrix. If it covers the load and forwarding is
+enabled, its forward read count is raised and the load forwards. Otherwise the load waits on
+its row and then misses.
+
+Pending fences are checked one per cycle in rotation. A fence is done when no older valid
+entry has its group (any group for a BARRIER), and the slice then reports it once to the top.
+
+5.3 Forwarding latency budget
+-----------------------------
+
+An uncontended forwarded load must be returned within 12 core cycles of acceptance. Edge E0 is
+the request handshake and cycle k ends at edge Ek. Every stage registers its result at the end
+of its cycle, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - request handshake, access captured in the input register at E0
+   * - 1
+     - decode, hash, entry pick, group chain append, ingress register
+   * - 2
+     - dispatch register in the spine
+   * - 3
+     - slice input register
+   * - 4
+     - compare against every entry and allocate, store data written to the store SRAM
+   * - 5
+     - youngest older store select and cover check
+   * - 6
+     - store SRAM forward read, address at E6
+   * - 7
+     - data in the slice staging register
+   * - 8
+     - offer seen by the return arbiter, grant register
+   * - 9
+     - staged word into the slice return register
+   * - 10
+     - spine return register
+   * - 11
+     - return output register, ``ret_valid`` high from E11
+
+The earliest return transfer is at E12, which meets the requirement exactly. The compare in
+cycle 4 is the slice's critical path. The SRAM read in cycle 6 is timed on the macro's typical
+model only, so its slack is an estimate (section 8).
+
+6 Return order
+==============
+
+The top keeps the return order of every group as a chain of outstanding returnable items in
+acceptance order, with a head and a tail per group and a successor table over all items. Items
+are slice entries, fence entries and items that the top creates itself for CFG_READ and ERROR
+returns. Slices offer their words without regard to order.
+
+An item may be granted the return path only when it is its group's head and its word is ready.
+A load is ready when its slice offers the staged word in this cycle or has reported the word
+written into its return SRAM. A fence is ready when all eight slices have reported it done. A
+CFG_READ or ERROR item is ready at once.
+
+After a grant, the path to the port has a fixed latency for each source (staged word, SRAM
+word, top item), and the arbiter never lets a later grant land before an earlier one. A small
+FIFO in front of the return output register absorbs the words in flight when ``ret_ready`` is
+low. It is bypassed when empty and grants are issued only against free FIFO credits. The chain
+fetches each group's next item one grant ahead, so one group alone can be granted one ready
+item per cycle at 833 ps.
+
+7 L1 link and fills
+===================
+
+Each slice has one request register toward the top. Its request enters a holding register per
+slice in the spine, and a round-robin arbiter moves one request per cycle into the L1 output
+register, which holds while ``l1_req_valid`` is high and ``l1_req_ready`` is low. One L1
+request per cycle is sustained while ``l1_req_ready`` is high. At every acceptance of a drain
+the top tells the slice which entry was accepted.
+
+A fill lands in an input register and passes one spine register on its way to the slice given
+by ``l1_rsp_id[8:6]``, which writes it into the return SRAM at entry ``l1_rsp_id[5:0]``.
+``l1_rsp_ready`` is low only in reset. The return arbiter never grants an SRAM read to a slice
+in the cycle in which it drives that slice's fill.
+
+8 Memories and port priorities
+==============================
+
+Each slice has two single-port ``fakeram7_64x256`` macros behind the wrapper
+``lsq_sram_64x256``, one word per entry. The store-data SRAM holds each store's data at its
+entry number. The return-data SRAM holds fill data and forwarded words that were not granted in
+their offer cycle. The port priorities in each cycle are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - SRAM
+     - Priority
+     - Access
+   * - store data
+     - 1
+     - allocation write of a store, which always wins because the dispatch cannot stall
+   * - store data
+     - 2
+     - forward read, issued only when the staging register will be free
+   * - store data
+     - 3
+     - drain read, which beats a forward read after losing four times in a row
+   * - return data
+     - 1
+     - read granted by the top, or fill write (the top never sends both in one cycle)
+   * - return data
+     - 2
+     - write-back of a staged word that was not granted in its offer cycle
+
+A drain read never takes the port from an allocation write. Drains cannot starve, because
+allocation stops when the slice is full.
+
+The kit has only a typical timing view (TT, 0.7 V, 25 C) for this macro. The testbench uses
+the project's own model of it, which has a fault that the bench can switch on for the BIST.
+Paths through the SRAM are timed with a 10% derate on the typical view, and every figure on
+such a path is an estimate.
+
+9 Configuration and BIST
+========================
+
+CFG_WRITE and CFG_READ wait at ingress until every slice is empty and no return is
+outstanding, and the request port accepts nothing else until the access has been performed.
+Three registers are mapped (ID, CTRL and BIST). ``CTRL.FWD_DISABLE`` turns forwarding off for
+all later loads.
+
+A write of 1 to ``BIST`` bit 0 pulses a start to every slice. Each slice runs March C- on both
+of its SRAMs with all-zero and all-one backgrounds, so all sixteen SRAMs are tested at once in
+about 700 cycles. The top then latches the DONE, FAIL and per-SRAM fail bits. The request port
+accepts nothing while BIST runs, and the SRAM contents are lost, which is harmless because the
+slices are empty. The register fields and the timing are given in the interface
+specification, section 7.
+
+10 Sizes and margins
+====================
+
+10.1 Entries per slice
+----------------------
+
+The entries per slice, N, set both the capacity and the memory latency that the block can
+cover. N is 48 as planned. It may be set from 24 to 64 after the first synthesis, so that the
+slice comes nearest 33,000 placed instances (the top is estimated at 34,000). The upper bound
+is also a hard one, because the SRAMs have 64 words and the entry field has 6 bits. The sign-
+off ceilings are 66,000 synthesized cells for the slice and 68,000 for the top. If the first
+synthesis exceeds what one level can be signed off with on the sign-off machine (about 110,000
+cells), N may go below 24. Nothing is added to reach a size.
+
+Each entry holds 96 bits of fields plus its state and two rows of N bits, that is 192 bits
+plus state at N = 48. The entry array alone therefore holds at least 9,216 flops, and the age
+and dependency matrices grow with the square of N.
+
+10.2 Widths
+-----------
+
+The widths in the following table are fixed in ``rtl/lsq_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Quantity
+     - Bits
+     - Reason
+   * - Byte address
+     - 40
+     - requirements
+   * - Sector address
+     - 35
+     - ``addr[39:5]``, 32-byte sectors
+   * - Byte mask
+     - 32
+     - one bit per byte of the sector
+   * - Data
+     - 256
+     - one sector
+   * - Group
+     - 6
+     - 64 thread groups
+   * - Tag
+     - 8
+     - returned with the access
+   * - Entry
+     - 6
+     - up to 64 entries
+   * - L1 id
+     - 9
+     - slice (3) and entry (6)
+   * - Texture bus
+     - 544
+     - texture unit's L2 return bus
+
+10.3 Throughput
+---------------
+
+In the forwarding workload an entry is held only through the pipeline and, for a store, until
+its drain is accepted, which is far shorter than the L1 latency. Loads that all miss hold their
+entry for the L1 latency of 8N cycles plus about 12 pipeline cycles. The 8N entries of the
+block can then carry at most 8N / (8N + 12) of one access per cycle, as the following table
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - N
+     - L1 latency (cycles)
+     - Entries
+     - Bound on accepted loads
+   * - 24
+     - 192
+     - 192
+     - 192 / 204 = 94.1%
+   * - 48
+     - 384
+     - 384
+     - 384 / 396 = 97.0%
+   * - 64
+     - 512
+     - 512
+     - 512 / 524 = 97.7%
+
+Random hashing lowers the figure further, because one slice fills while others still have free
+entries and the ingress stalls on the first access that has none. The bench measures the
+all-miss case (``miss_accept_pct``, section 17). It cannot reach one access per cycle at any N
+in the range, and the shortfall against the requirement is listed in ``signoff/pending`` with
+this cause.
+
+A FENCE or BARRIER holds one entry in each of the eight slices until its acknowledgment has
+been returned, so fence-heavy traffic lowers the capacity for other accesses accordingly.
+
+10.4 Port budgets
+-----------------
+
+The budgets count from the mean clock arrival at the port registers. What remains inside the
+block for the first and the last register stage is the period less the external delay and the
+setup uncertainty, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Interface
+     - Period (ps)
+     - External (ps)
+     - Uncertainty (ps)
+     - Inside (ps)
+     - Edge
+   * - Request, return
+     - 833
+     - 375
+     - 25
+     - 433
+     - south
+   * - L1 link
+     - 833
+     - 460
+     - 25
+     - 348
+     - north
+   * - Texture bus
+     - 1,000
+     - 500
+     - 30
+     - 470
+     - west, east
+   * - Scan (``shift``)
+     - 10,000
+     - 2,500
+     - 25
+     - 7,475
+     - south
+
+For an input the inside budget holds the wire from the pin and the setup of the input
+register. For an output it holds the clock-to-output delay and the wire to the pin. The two
+ready inputs are the tightest paths. ``ret_ready`` must reach the hold enable of 273 output
+flops within 433 ps, and ``l1_req_ready`` the hold enable of 334 flops within 348 ps. The
+texture stages sit in the spine, so each texture path spans about half the die width in its
+channel within 470 ps.
+
+10.5 Slice boundary budget
+--------------------------
+
+Every signal between the top and a slice runs from a register on one side to a register on the
+other. A slice input comes straight from a top register and may be used by the slice in the
+same cycle, and a slice output comes from a slice flop. The period is split in half at the
+slice pins, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Direction
+     - Outside the slice (ps)
+     - Inside the slice (ps)
+     - Uncertainty (ps)
+   * - Top to slice
+     - 416.65
+     - 391.65
+     - 25
+   * - Slice to top
+     - 416.65
+     - 391.65
+     - 25
+
+The outside half holds the top register, the spine wire and its buffers. The slice is
+constrained with an input and output delay of 416.65 ps from the mean clock arrival at every
+signal pin. Flat timing across the hierarchy checks the real paths once both levels are
+routed.
+
+10.6 Pins and channels
+----------------------
+
+The pin counts follow from the port lists in the interface specification. ASAP7 tracks have a
+48 nm pitch on M4 and M5 and a 64 nm pitch on M6 and M7, so a pin edge using two layers offers
+36.5 tracks per micrometre. The following table gives the edge length that each pin group
+needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 13 20 25
+
+   * - Pin group
+     - Pins
+     - Layers
+     - Length at every track (um)
+     - Length at every second track (um)
+   * - South edge of ``lsq_top``
+     - 832
+     - M5, M7
+     - 22.8
+     - 45.6
+   * - North edge of ``lsq_top``
+     - 602
+     - M5, M7
+     - 16.5
+     - 33.0
+   * - One texture channel
+     - 272
+     - M4, M6
+     - 7.5
+     - 14.9
+   * - Spine edge of ``lsq_slice``
+     - 1,307
+     - M4, M6
+     - 35.8
+     - 71.7
+
+A texture channel of 12 um offers 437 tracks, so its 272 pins and wires use 62% of them and
+cannot be spaced at every second track. Even at its smallest height of 50.8 um (section 13),
+a slice offers enough M4 and M6 tracks on its spine edge, and its pins use about 70% of them.
+
+10.7 IR drop split
+------------------
+
+The limit is 3% per rail at 1.25 times the peak power of the forwarding workload, which is
+3% / 1.25 = 2.4% at the workload's power. The drops of the two levels add, so the budget is
+shared as 2.0% for the top grid from the bumps down to the slice supply pins and 0.4% inside a
+slice. Every SRAM counts 3.5 mW, so the figures rest on that value and not on a model of the
+macro, and they are estimates.
+
+10.8 Scan chains
+----------------
+
+Chains hold at most 1,200 flops. A slice has 12 chains and so holds up to 14,400 flops. The
+top has 8 chains. The 1,088 texture flops fill one chain of their own, which leaves 7 chains
+and 8,400 flops for the top's ``core_clk`` logic. If synthesis gives more flops, the chain
+counts in ``rtl/lsq_pkg.sv`` are raised.
+
+11 Clocking
+===========
+
+``core_clk`` clocks the whole queue at both levels. ``fab_clk`` clocks only the two texture
+stages, which have no reset and no enable. No data crosses between the two clocks, and they
+are timed as asynchronous groups. The only signal that enters a clock domain asynchronously is
+``core_rst_n``, which passes the two-stage synchronizer ``lsq_sync``.
+
+Every register bank with an enable is clocked through ``lsq_clock_gate``, whose test enable is
+``scan_en``. In ``shift`` mode both clocks run at 100 MHz. The budgets of section 10.4 count
+from the mean clock arrival at the port registers, so the skew among those registers is kept
+small, and sign-off checks it.
+
+12 Resets
+=========
+
+``core_rst_n`` is the only reset. It is asynchronous at the pin and passes a two-stage
+synchronizer and one register stage in the top, and one more register stage in each slice.
+Every ``core_clk`` register with a reset is reset synchronously, because ASAP7 scan flops have
+no asynchronous reset.
+
+``core_rst_n`` must be low for at least 4 ``core_clk`` cycles. The synchronizer may miss the
+first edge when it samples the fall and the rise, so the logic behind it then still sees the
+reset for at least three edges. One edge clears every register with a reset. Data registers
+without a reset are qualified by reset valid bits.
+
+A reset of ``core_rst_n`` alone clears every outstanding access, the free vectors, the return
+chains, the fence state, the configuration registers and the BIST result. No access that was in
+flight is returned or sent to the L1 afterwards. The SRAM contents are kept but not used. The
+L1 partner is reset with ``core_rst_n``, so no L1 response crosses a reset. The port behaviour
+during and after reset is given in the interface specification, section 9.
+
+The ``fab_clk`` logic has no reset. ``tex_out`` equals ``tex_in`` two ``fab_clk`` edges
+earlier at all times, whatever ``core_rst_n`` does.
+
+13 Floorplan
+============
+
+ASAP7 routes M1, M3, M5 and M7 vertically and M2, M4 and M6 horizontally. Slices use M1 to
+M6, so no top-level net can cross a slice from east to west. The top logic therefore runs as a
+vertical spine from the request and return pins on the south edge to the L1 pins on the north
+edge, and every slice is placed against it. The following sketch shows the arrangement (not to
+scale, with the rows of the texture channels set by the first top trial).
+
+::
+
+   north edge              L1 link pins
+   +--------------+-+-------+-+--------------+
+   | slice 3 (MY) | |       | | slice 7      |
+   +===== texture channel, bits 543:272 =====+
+   | slice 2 (MY) | |       | | slice 6      |
+   | slice 1 (MY) | | spine | | slice 5      |
+   +====== texture channel, bits 271:0 ======+
+   | slice 0 (MY) | |       | | slice 4      |
+   +--------------+-+-------+-+--------------+
+   south edge           request and return pins
+
+The die is 2:1 with the long side east to west. Two plain channels of at most 12 um flank the
+spine. The spine carries one bus in each direction for dispatch, fill, return and miss on M3,
+M5 and M7, merged or tapped at each slice row, so that only one copy of a bus crosses a row
+boundary. The texture bus crosses in two plain channels of at most 12 um, 272 bits each, and
+its two stages sit in the spine where the channels cross it. Pins on the south and north edges
+use M5 and M7 within the spine and its channels. Pins on the west and east edges use M4 and M6
+within the texture channels.
+
+Every slice presents all its signal pins on its spine edge at one track pitch on M4 and M6.
+The west column is mirrored, so one abstract serves all eight. The two SRAMs of a slice stand
+upright (R0, or MY in a mirrored slice, never turned by 90 degrees) because the fins and gates
+of a FinFET macro must run the same way as those of the standard cells. A macro is 33.25 um
+wide and 46.8 um tall with its pins on one 46.8 um edge on M4. That edge faces a logic band of
+at least 18 um, and the halos are at most 2 um. The macro blocks M1 to M4 only, so the slice's
+east-west wiring passes over it on M6. Both SRAMs stand at the end of the slice away from the
+spine, each with a logic band in front of its pin edge, and the entry array fills the rest of
+the slice.
+
+The outline follows from the first synthesis and is fixed at RTL freeze. The inputs are the
+slice cell area Cs and the top cell area Ct from synthesis, the halo h, the texture channel
+width t, the plain channel width p and the core margin m. The slice area As, the slice width Ws
+and height Hs, the spine width Wp and the die width W and height H then follow from the
+equations below (lengths in um).
+
+::
+
+   As = Cs / 0.62 + 2 (33.25 + 2h) (46.8 + 2h)
+   As = Ws Hs
+   H  = 4 Hs + 2 t + 2 m
+   Wp = Ct / (0.60 (H - 2 m))
+   W  = 2 Ws + 2 p + Wp + 2 m
+   W  = 2 H
+
+The solution is rounded up to whole rows (0.27 um) and sites (0.054 um). The slice height Hs
+must be at least 46.8 + 2h (50.8 um at a 2 um halo) for the upright SRAMs. If the utilization
+targets give a smaller height, the SRAM sets it and the slice utilization falls below 62%. The
+outline, the slice size and the channel widths are entered here and in the sign-off limits
+when they are fixed.
+
+14 Power plan
+=============
+
+VDD and VSS bumps alternate in a checkerboard at a 50 um pitch on M9 over the whole die, so
+each rail has one bump per 5,000 um2. Each bump is fed over its whole pad in the drop analysis.
+The bump map ``power/bumps.csv`` is generated by a script from the die size and is read by
+both the grid script and the sign-off configuration.
+
+M8 and M9 carry only supply. The M7 straps are dense over the slices and sparse over the spine,
+where the vertical buses need the tracks. Slices strap M5 and M6 and present their supply pins
+on M6, where the top's M7 straps land on them. The SRAM supply pins are on M4 and are reached
+from the slice's M5 straps. Every SRAM counts 3.5 mW in the IR analysis.
+
+The static drop is at most 2.0% in the top and 0.4% in a slice at the forwarding workload's
+power (section 10.7). The project's own check confirms 3% per rail at 1.25 times that power.
+
+15 Test
+=======
+
+Every flop is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Chains
+hold at most 1,200 flops, are ordered by placement, never mix ``core_clk`` and ``fab_clk``,
+and never end on the first stage of a synchronizer. Each slice carries its own 12 chains to its
+own scan pins, and the top has 8 chains of its own (section 10.8). Scan chain c of slice s is
+chain 8 + 12 s + c at the top. The scan outputs are tied low until the chains are stitched.
+
+A scan shift simulation runs through every chain, and a four-state simulation checks that no
+control output is unknown after reset.
+
+16 Protocol models
+==================
+
+The ordering protocol is model-checked in two small Murphi models, which ``make model`` runs
+outside CI. The message model covers the messages between ingress, slices, the return chain and
+the L1, and treats any message that a state does not expect as an error. The pipeline model
+covers the slice from compare to staging cycle by cycle, with its tables and only the stalls
+and bypasses stated here, together with the top's return chain. Both check data, order and
+deadlock at the smallest size at which requests collide, and each states what it leaves out.
+Every counterexample becomes a directed test in the bench.
+
+17 Bench figures and goals
+==========================
+
+The testbench prints the figures in the following table. The sign-off command reads the first
+two as ``bench_accept_pct`` and ``bench_max_fwd_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 48 18
+
+   * - Figure
+     - Run
+     - Measure
+     - Goal
+   * - ``accept_pct``
+     - forwarding
+     - accepted accesses per cycle, in percent, with one access offered every cycle, half of
+       them stores each overlapping a load still in flight, each load after a store to its
+       bytes, random data, random groups across all 64, the texture bus toggling every
+       ``fab_clk`` cycle, L1 latency 8N and the L1 and return port always ready
+     - at least 99
+   * - ``fwd_latency_cycles``
+     - latency
+     - cycles from the request handshake edge to the first edge at which ``ret_valid`` is high
+       with the load's data, for an uncontended forwarded load
+     - at most 12
+   * - ``miss_accept_pct``
+     - miss
+     - as ``accept_pct``, with loads that all miss at an L1 latency of 8N
+     - reported, below 99 by section 10.3
+   * - ``group_return_pct``
+     - group
+     - returns per cycle, in percent, over the steady window, with every access a LOAD of one
+       group, one offered per cycle, L1 latency 20 cycles and the L1 and return port always
+       ready
+     - at least 90
+
+The forwarding run also gives the activity for power analysis. A figure that misses its goal is
+listed in ``signoff/pending`` with its value and cause.
