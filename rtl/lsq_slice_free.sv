@@ -1,0 +1,53 @@
+// ============================================================================
+// lsq_slice_free.sv
+// Report of freed entries, one per cycle
+// ============================================================================
+
+module lsq_slice_free
+  import lsq_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [ENTRIES-1:0]    free_now,
+  input  logic                  alloc_valid,
+  input  logic [ENTRY_BITS-1:0] alloc_entry,
+  output logic                  free_valid,
+  output logic [ENTRY_BITS-1:0] free_entry
+);
+
+  logic [ENTRIES-1:0]    pending;
+  logic                  pick_any;
+  logic [ENTRIES-1:0]    pick_grant;
+  logic [ENTRY_BITS-1:0] pick_index;
+
+  lsq_slice_pick u_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (pending),
+    .advance (1'b1),
+    .any     (pick_any),
+    .grant   (pick_grant),
+    .index   (pick_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending    <= '0;
+      free_valid <= 1'b0;
+    end else begin
+      pending    <= (pending & ~pick_grant) | free_now;
+      free_valid <= pick_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_any) begin
+      free_entry <= pick_index;
+    end
+  end
+
+  // An entry is dispatched again only after its report
+  a_alloc_reported: assert property (@(posedge clk) disable iff (!rst_n)
+    alloc_valid |-> !pending[alloc_entry]);
+
+endmodule

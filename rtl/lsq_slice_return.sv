@@ -1,0 +1,196 @@
+// ============================================================================
+// lsq_slice_return.sv
+// Grant handling, return register and ready pulses
+// ============================================================================
+
+module lsq_slice_return
+  import lsq_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  // Entry fields
+  input  logic [ENTRIES-1:0][MASK_BITS-1:0]    entry_mask,
+  input  logic [ENTRIES-1:0][GROUP_BITS-1:0]   entry_group,
+  input  logic [ENTRIES-1:0][TAG_BITS-1:0]     entry_tag,
+
+  // Grant from the top
+  input  logic                                 grant_valid,
+  input  logic [ENTRY_BITS-1:0]                grant_entry,
+  input  logic                                 grant_staged,
+  output logic                                 grant_read,
+
+  // Word sources
+  input  logic [DATA_BITS-1:0]                 stage_data,
+  input  logic [ENTRY_BITS-1:0]                stage_entry,
+  input  logic [GROUP_BITS-1:0]                stage_group,
+  input  logic [DATA_BITS-1:0]                 return_rdata,
+
+  // Return SRAM writes
+  input  logic                                 fill_valid,
+  input  logic [ENTRY_BITS-1:0]                fill_entry,
+  input  logic                                 writeback_go,
+
+  // Return register
+  output logic                                 rdata_valid,
+  output logic [DATA_BITS-1:0]                 rdata_data,
+  output logic [GROUP_BITS-1:0]                rdata_group,
+  output logic [TAG_BITS-1:0]                  rdata_tag,
+
+  // Ready pulses
+  output logic                                 ready_valid,
+  output logic [ENTRY_BITS-1:0]                ready_entry,
+  output logic [GROUP_BITS-1:0]                ready_group
+);
+
+  // ==========================================================================
+  // Granted entry fields
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]    grant_hit;
+  logic [MASK_BITS-1:0]  grant_mask;
+  logic [GROUP_BITS-1:0] grant_group;
+  logic [TAG_BITS-1:0]   grant_tag;
+  logic                  staged_grant;
+
+  lsq_slice_decode u_grant_decode (
+    .enable (1'b1),
+    .index  (grant_entry),
+    .onehot (grant_hit)
+  );
+
+  always_comb begin
+    grant_mask  = '0;
+    grant_group = '0;
+    grant_tag   = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      grant_mask  = grant_mask | (grant_hit[i] ? entry_mask[i] : '0);
+      grant_group = grant_group | (grant_hit[i] ? entry_group[i] : '0);
+      grant_tag   = grant_tag | (grant_hit[i] ? entry_tag[i] : '0);
+    end
+  end
+
+  assign staged_grant = grant_valid && grant_staged;
+  assign grant_read   = grant_valid && !grant_staged;
+
+  // ==========================================================================
+  // Return SRAM read in flight
+  // ==========================================================================
+
+  logic                  read_valid;
+  logic [MASK_BITS-1:0]  read_mask;
+  logic [GROUP_BITS-1:0] read_group;
+  logic [TAG_BITS-1:0]   read_tag;
+  logic                  read_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= grant_read;
+    end
+  end
+
+  lsq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (grant_read),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_mask  <= grant_mask;
+    read_group <= grant_group;
+    read_tag   <= grant_tag;
+  end
+
+  // ==========================================================================
+  // Return register
+  // ==========================================================================
+
+  logic [MASK_BITS-1:0] word_mask;
+  logic [DATA_BITS-1:0] word;
+  logic [DATA_BITS-1:0] byte_enable;
+  logic                 return_enable;
+  logic                 return_clk;
+
+  assign word_mask = read_valid ? read_mask : grant_mask;
+  assign word      = read_valid ? return_rdata : stage_data;
+
+  always_comb begin
+    for (int b = 0; b < MASK_BITS; b++) begin
+      byte_enable[8*b +: 8] = {8{word_mask[b]}};
+    end
+  end
+
+  assign return_enable = read_valid || staged_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdata_valid <= 1'b0;
+    end else begin
+      rdata_valid <= return_enable;
+    end
+  end
+
+  lsq_clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    (return_enable),
+    .scan_en   (scan_en),
+    .gated_clk (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    rdata_data  <= word & byte_enable;
+    rdata_group <= read_valid ? read_group : grant_group;
+    rdata_tag   <= read_valid ? read_tag : grant_tag;
+  end
+
+  // ==========================================================================
+  // Ready pulses
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]    fill_hit;
+  logic [GROUP_BITS-1:0] fill_group;
+
+  lsq_slice_decode u_fill_decode (
+    .enable (1'b1),
+    .index  (fill_entry),
+    .onehot (fill_hit)
+  );
+
+  always_comb begin
+    fill_group = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      fill_group = fill_group | (fill_hit[i] ? entry_group[i] : '0);
+    end
+  end
+
+  // Fills win the return SRAM, so a write-back never meets a fill
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_valid <= 1'b0;
+    end else begin
+      ready_valid <= fill_valid || writeback_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      ready_entry <= fill_entry;
+      ready_group <= fill_group;
+    end else if (writeback_go) begin
+      ready_entry <= stage_entry;
+      ready_group <= stage_group;
+    end
+  end
+
+  a_one_word: assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_valid && staged_grant));
+  a_staged_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    staged_grant |-> (grant_entry == stage_entry));
+  a_fill_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    !(fill_valid && grant_read));
+
+endmodule
