@@ -1,0 +1,281 @@
+# ==============================================================
+# check_floorplan.tcl
+# Floorplan and scan checks on a placed level
+# ==============================================================
+
+source flow/common/kit.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+
+set design_file $::env(CHECK_DESIGN)
+if {[file extension $design_file] eq ".def"} {
+    read_def $design_file
+} else {
+    read_db $design_file
+}
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set failures 0
+
+proc report_check {name passed detail} {
+    global failures
+    if {$passed} {
+        puts [format "PASS  %-22s %s" $name $detail]
+    } else {
+        puts [format "FAIL  %-22s %s" $name $detail]
+        incr failures
+    }
+}
+
+proc um {value} {
+    ord::dbu_to_microns $value
+}
+
+# Repair puts buffers and inverter pairs on long and heavy nets, so a
+# connection is followed through them. The result lists each net behind
+# the given one with its count of inversions, even or odd.
+proc buffered_nets {net} {
+    set found [list [list $net 0]]
+    for {set i 0} {$i < [llength $found]} {incr i} {
+        lassign [lindex $found $i] current parity
+        foreach pin [$current getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set flip 0
+            } elseif {[string match INV* $master]} {
+                set flip 1
+            } else {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found [list $output [expr {$parity ^ $flip}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc nets_of {found {parity ""}} {
+    set nets {}
+    foreach entry $found {
+        if {$parity eq "" || [lindex $entry 1] == $parity} {
+            lappend nets [lindex $entry 0]
+        }
+    }
+    return $nets
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[string match BLOCK* $type]} {
+        lappend macros $inst
+    } elseif {$type ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        lappend cells $inst
+    }
+}
+
+# --------------------------------------------------------------
+# Utilization
+# --------------------------------------------------------------
+
+# Cells over the core less the SRAMs and their halos, both clipped to
+# the core.
+set cell_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set halo [expr {$macro_halo * 1.0}]
+    set x0 [expr {max([um [$box xMin]] - $halo, [um [$core xMin]])}]
+    set y0 [expr {max([um [$box yMin]] - $halo, [um [$core yMin]])}]
+    set x1 [expr {min([um [$box xMax]] + $halo, [um [$core xMax]])}]
+    set y1 [expr {min([um [$box yMax]] + $halo, [um [$core yMax]])}]
+    set free_area [expr {$free_area - ($x1 - $x0) * ($y1 - $y0)}]
+}
+set utilization [expr {$cell_area / $free_area}]
+set low  [expr {$target_utilization - $utilization_band}]
+set high [expr {$target_utilization + $utilization_band}]
+report_check utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% of %.0f um2 (band %.0f%% to %.0f%%)" [expr {100 * $utilization}] $free_area \
+         [expr {100 * $low}] [expr {100 * $high}]]
+
+# --------------------------------------------------------------
+# SRAMs
+# --------------------------------------------------------------
+
+foreach inst $macros {
+    set orient [$inst getOrient]
+    report_check "orientation" [expr {$orient in $macro_orientations}] \
+        "[$inst getName] $orient (allowed $macro_orientations)"
+}
+
+# The keep-out is where rows were cut. Each side of an SRAM that faces
+# rows must have them within the halo, plus one row or site of rounding.
+report_check "halo setting" [expr {$macro_halo <= 2.0}] "$macro_halo um (at most 2 um)"
+foreach inst $macros {
+    set box [$inst getBBox]
+    set gaps {}
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set overlap_y [expr {[$rbox yMin] < [$box yMax] && [$rbox yMax] > [$box yMin]}]
+        set overlap_x [expr {[$rbox xMin] < [$box xMax] && [$rbox xMax] > [$box xMin]}]
+        if {$overlap_y && [$rbox xMax] <= [$box xMin]} {
+            dict lappend gaps west [um [expr {[$box xMin] - [$rbox xMax]}]]
+        }
+        if {$overlap_y && [$rbox xMin] >= [$box xMax]} {
+            dict lappend gaps east [um [expr {[$rbox xMin] - [$box xMax]}]]
+        }
+        if {$overlap_x && [$rbox yMin] >= [$box yMax]} {
+            dict lappend gaps north [um [expr {[$rbox yMin] - [$box yMax]}]]
+        }
+        if {$overlap_x && [$rbox yMax] <= [$box yMin]} {
+            dict lappend gaps south [um [expr {[$box yMin] - [$rbox yMax]}]]
+        }
+    }
+    set worst 0.0
+    dict for {side list} $gaps {
+        set worst [expr {max($worst, [tcl::mathfunc::min {*}$list])}]
+    }
+    report_check "keep-out" [expr {$worst <= $macro_halo + 0.3}] \
+        [format "%s widest %.2f um to the nearest row" [$inst getName] $worst]
+}
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+set edge_x [$die xMin]
+set misplaced {}
+set signal_pins 0
+set tracks {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box xMin] != $edge_x || $layer ni $pin_layers} {
+                lappend misplaced [$bterm getName]
+            }
+            dict lappend tracks $layer [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+}
+report_check "pin edge" [expr {[llength $misplaced] == 0}] \
+    "$signal_pins signal pins, [llength $misplaced] off the $pin_edge edge or off $pin_layers [lrange $misplaced 0 4]"
+
+set crowded 0
+dict for {layer centres} $tracks {
+    set pitch [[$tech findLayer $layer] getPitchY]
+    set centres [lsort -integer $centres]
+    for {set i 1} {$i < [llength $centres]} {incr i} {
+        if {[lindex $centres $i] - [lindex $centres $i-1] < $pin_spacing_tracks * $pitch} {
+            incr crowded
+        }
+    }
+}
+report_check "pin spacing" [expr {$crowded == 0}] "$crowded pins closer than $pin_spacing_tracks track"
+
+# --------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------
+
+set top_signal [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set top_allowed [[$tech findLayer M6] getRoutingLevel]
+report_check "signal layers" [expr {$top_signal <= $top_allowed}] "$min_routing_layer to $max_routing_layer (at most M6)"
+set supply_level [[$tech findLayer $supply_pin_layer] getRoutingLevel]
+report_check "supply layers" [expr {$supply_level <= $top_allowed}] "straps $strap_layers, pins $supply_pin_layer (at most M6)"
+
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+            incr high_wires
+        }
+    }
+}
+report_check "signal wires" [expr {$high_wires == 0}] "$high_wires wire shapes above $max_routing_layer"
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+
+set plain {}
+set scan_flops {}
+foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^DFF|^DHL|^DLL} $name]} {
+        lappend plain [$inst getName]
+    } elseif {[string match SDF* $name]} {
+        lappend scan_flops $inst
+    }
+}
+report_check "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+    "[llength $scan_flops] scan flops, [llength $plain] plain [lrange $plain 0 4]"
+
+set scan_enable_nets [nets_of [buffered_nets [[$block findBTerm scan_en] getNet]] 0]
+set open_gates 0
+foreach inst $cells {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SE] getNet] ni $scan_enable_nets} {
+        incr open_gates
+    }
+}
+report_check "clock gates" [expr {$open_gates == 0}] "$open_gates gates with SE off scan_en"
+
+# Each chain is traced from its scan_in pin, SI to QN, to its scan_out pin.
+set chained 0
+set longest 0
+set broken {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set length 0
+    while {$net ne "NULL" && [$out getNet] ni [nets_of [buffered_nets $net]]} {
+        set next "NULL"
+        foreach branch [nets_of [buffered_nets $net]] {
+            foreach pin [$branch getITerms] {
+                if {[[$pin getMTerm] getName] eq "SI"} {
+                    set next [[[$pin getInst] findITerm QN] getNet]
+                    incr length
+                    break
+                }
+            }
+            if {$next ne "NULL"} break
+        }
+        set net $next
+        if {$length > [llength $scan_flops]} break
+    }
+    if {$net eq "NULL" || $length > [llength $scan_flops]} {
+        lappend broken $chain
+    }
+    incr chained $length
+    set longest [expr {max($longest, $length)}]
+}
+report_check "scan chains" [expr {[llength $broken] == 0 && $chained == [llength $scan_flops] && $longest <= 1200}] \
+    "$scan_chains chains hold $chained flops, longest $longest (at most 1200), broken: $broken"
+
+# --------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"
