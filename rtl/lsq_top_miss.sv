@@ -1,0 +1,190 @@
+// ============================================================================
+// lsq_top_miss.sv
+// Miss holding registers, round-robin arbiter and L1 output register
+// ============================================================================
+
+module lsq_top_miss
+  import lsq_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                port_rst_n,
+  input  logic                                scan_en,
+
+  // Slice miss and drain requests
+  input  logic [SLICES-1:0]                   mreq_valid,
+  output logic [SLICES-1:0]                   mreq_ready,
+  input  logic [SLICES-1:0]                   mreq_write,
+  input  logic [SLICES-1:0][ENTRY_BITS-1:0]   mreq_entry,
+  input  logic [SLICES-1:0][SECTOR_BITS-1:0]  mreq_addr,
+  input  logic [SLICES-1:0][MASK_BITS-1:0]    mreq_mask,
+  input  logic [SLICES-1:0][DATA_BITS-1:0]    mreq_data,
+
+  // Drain accepted
+  output logic [SLICES-1:0]                   dack_valid,
+  output logic [ENTRY_BITS-1:0]               dack_entry,
+
+  // L1 request port
+  output logic                                l1_req_valid,
+  input  logic                                l1_req_ready,
+  output logic                                l1_req_write,
+  output logic [SECTOR_BITS-1:0]              l1_req_addr,
+  output logic [MASK_BITS-1:0]                l1_req_mask,
+  output logic [DATA_BITS-1:0]                l1_req_data,
+  output logic [ID_BITS-1:0]                  l1_req_id
+);
+
+  typedef struct packed {
+    logic                   write;
+    logic [ID_BITS-1:0]     id;
+    logic [SECTOR_BITS-1:0] addr;
+    logic [MASK_BITS-1:0]   mask;
+    logic [DATA_BITS-1:0]   data;
+  } request_t;
+
+  // --------------------------------------------------------------------------
+  // Holding registers
+  // --------------------------------------------------------------------------
+
+  request_t [SLICES-1:0]              hold_q;
+  logic [SLICES-1:0]                  hold_valid_q;
+  logic [SLICES-1:0]                  hold_free_q;
+  logic [SLICES-1:0]                  hold_take;
+  logic [SLICES-1:0]                  hold_valid_d;
+  logic [SLICES-1:0]                  win;
+  logic                               output_load;
+  logic                               move;
+
+  assign hold_take = mreq_valid & hold_free_q;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_hold
+    logic hold_clk;
+    request_t row_q;
+
+    lsq_clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (hold_take[s]),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      row_q.write <= mreq_write[s];
+      row_q.id    <= {SLICE_BITS'(s), mreq_entry[s]};
+      row_q.addr  <= mreq_addr[s];
+      row_q.mask  <= mreq_mask[s];
+      row_q.data  <= mreq_data[s];
+    end
+
+    assign hold_q[s] = row_q;
+  end
+
+  assign hold_valid_d = (hold_valid_q & ~(move ? win : '0)) | hold_take;
+
+  // mreq_ready is the registered inverse of the valid bit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid_q <= '0;
+      hold_free_q  <= '0;
+    end else begin
+      hold_valid_q <= hold_valid_d;
+      hold_free_q  <= ~hold_valid_d;
+    end
+  end
+
+  assign mreq_ready = hold_free_q;
+
+  // --------------------------------------------------------------------------
+  // Round-robin arbiter
+  // --------------------------------------------------------------------------
+
+  logic [SLICES-1:0]                  mask_q;
+  logic [SLICES-1:0]                  masked;
+  logic [SLICES-1:0]                  pool;
+  logic                               any;
+
+  assign masked = hold_valid_q & mask_q;
+  assign pool   = (masked != '0) ? masked : hold_valid_q;
+  assign win    = pool & (~pool + SLICES'(1));
+  assign any    = hold_valid_q != '0;
+
+  // l1_req_ready drives the hold enable of the output register directly
+  assign output_load = !l1_req_valid || l1_req_ready;
+  assign move        = output_load && any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_q <= '0;
+    end else if (move) begin
+      mask_q <= ~((win << 1) - SLICES'(1));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // L1 output register
+  // --------------------------------------------------------------------------
+
+  request_t                           selected;
+  request_t                           output_q;
+  logic                               output_valid_q;
+  logic                               output_clk;
+
+  always_comb begin
+    selected = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      selected = selected | (win[s] ? hold_q[s] : '0);
+    end
+  end
+
+  lsq_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (move),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_q <= selected;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      output_valid_q <= 1'b0;
+    end else if (output_load) begin
+      output_valid_q <= any;
+    end
+  end
+
+  assign l1_req_valid = output_valid_q;
+  assign l1_req_write = output_q.write;
+  assign l1_req_id    = output_q.id;
+  assign l1_req_addr  = output_q.addr;
+  assign l1_req_mask  = output_q.mask;
+  assign l1_req_data  = output_q.data;
+
+  // --------------------------------------------------------------------------
+  // Drain accepted
+  // --------------------------------------------------------------------------
+
+  logic [SLICES-1:0]                  dack_valid_q;
+  logic [ENTRY_BITS-1:0]              dack_entry_q;
+  logic                               drain_accepted;
+
+  assign drain_accepted = output_valid_q && l1_req_ready && output_q.write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dack_valid_q <= '0;
+    end else begin
+      dack_valid_q <= drain_accepted ? (SLICES'(1) << output_q.id[ID_BITS-1:ENTRY_BITS]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dack_entry_q <= output_q.id[ENTRY_BITS-1:0];
+  end
+
+  assign dack_valid = dack_valid_q;
+  assign dack_entry = dack_entry_q;
+
+endmodule

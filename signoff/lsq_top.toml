@@ -1,0 +1,47 @@
+# --------------------------------------------------------------
+# lsq_top.toml
+# Top-level sign-off configuration
+# --------------------------------------------------------------
+
+include = "signoff/lsq_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/lsq_top/synth.v"
+def   = "build/lsq_top/final.def"
+gds   = "build/lsq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsq_top_shift.sdc"]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "lsq_slice"
+lef  = "build/lsq_slice/lsq_slice.lef"
+gds  = "build/lsq_slice/final.gds"
+lib  = { slow = "build/lsq_slice/lsq_slice_SS.lib", typical = "build/lsq_slice/lsq_slice_TT.lib", fast = "build/lsq_slice/lsq_slice_FF.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "the core reset pin is asynchronous and enters through the two-stage synchronizer"
