@@ -22,7 +22,7 @@ package lsq_pkg;
 
   // Scan chains
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_OWN_CHAINS    = 8;
+  localparam int TOP_OWN_CHAINS    = 16;
   localparam int TOP_SCAN_CHAINS   = TOP_OWN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // Request opcodes

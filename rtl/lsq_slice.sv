@@ -43,6 +43,7 @@ module lsq_slice
   output logic                         offer_valid,
   output logic [ENTRY_BITS-1:0]        offer_entry,
   output logic [GROUP_BITS-1:0]        offer_group,
+  output logic                         writeback_pending,
   output logic                         ready_valid,
   output logic [ENTRY_BITS-1:0]        ready_entry,
   output logic [GROUP_BITS-1:0]        ready_group,
@@ -78,6 +79,17 @@ module lsq_slice
 
   always_ff @(posedge clk) begin
     slice_rst_n <= rst_n;
+  end
+
+  // Write-back pending
+  // The top stops return SRAM grants to this slice while a staged word
+  // waits for its write-back, which would otherwise starve behind grants.
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n) begin
+      writeback_pending <= 1'b0;
+    end else begin
+      writeback_pending <= writeback_request && !writeback_go;
+    end
   end
 
   // Chains are stitched after placement
