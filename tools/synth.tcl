@@ -49,10 +49,12 @@ read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 # through its wrapper; the floorplan ties their test enable to scan_en.
 set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
 
-synthesize -effort high
+# The stages and hints guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/synth_hints
 
 # Results
 write_netlist $out_dir/synth.v
+write_hints $out_dir/synth_hints
 report_cell_usage -flat > $out_dir/synth_cells.rpt
 report_design_area > $out_dir/synth_area.rpt
 report_checks -path_count 20 > $out_dir/synth_timing.rpt

@@ -22,8 +22,6 @@ RUN_SIM        = $(SIM) $(SIM_FLAGS)
 
 # Equivalence
 EQUIV         := eqcheck
-EQUIV_FLAGS    = --threads $(THREADS)
-RUN_EQUIV      = $(EQUIV) $(EQUIV_FLAGS)
 
 # Versions, for the run records
 TOOL_VERSIONS  = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
