@@ -180,3 +180,4 @@ BUMP_PITCH := 50
 .PHONY: bumps
 bumps:
 	tclsh power/make_bumps.tcl $(TOP_DIE) $(BUMP_PITCH) > power/bumps.csv
+include tools/equiv.mk
