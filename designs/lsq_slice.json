@@ -83,15 +83,16 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=forwarding +seed=1",
-      "+test=latency +seed=2",
-      "+test=miss +seed=3",
-      "+test=group +seed=4",
-      "+test=random +seed=5",
-      "+test=random +seed=6",
-      "+test=directed +seed=7",
-      "+test=bist +seed=8",
-      "+test=bist_fault +sram_fault +seed=9",
-      "+test=reset +seed=10"
+      "+test=latency +seed=1",
+      "+test=miss +seed=1",
+      "+test=group +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=directed +seed=1",
+      "+test=bist +seed=1",
+      "+test=bist_fault +sram_fault +seed=1",
+      "+test=reset +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

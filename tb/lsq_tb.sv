@@ -1,0 +1,1414 @@
+// ============================================================================
+// lsq_tb.sv
+// Self-checking top-level testbench of lsq_top
+// ============================================================================
+
+module lsq_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsq_pkg::*;
+  import lsq_ref_model_pkg::*;
+
+  // ==========================================================================
+  // Run lengths
+  // ==========================================================================
+  localparam int FORWARD_PAIRS     = 1500;
+  localparam int LATENCY_TRIALS    = 100;
+  localparam int MISS_LOADS        = 2400;
+  localparam int MISS_WARMUP       = 8 * ENTRIES + 64;
+  localparam int GROUP_LOADS       = 1500;
+  localparam int GROUP_SKIP        = 100;
+  localparam int RANDOM_PHASES     = 5;
+  localparam int PHASE_ACCESSES    = 500;
+  localparam int HOT_PAIRS         = 150;
+  localparam int HOT_DRAIN_LIMIT   = 48;
+  localparam int IDLE_TIMEOUT      = 6000;
+  localparam int PROGRESS_TIMEOUT  = 6000;
+  localparam int EDGE_LIMIT        = 400000;
+  localparam real INPUT_HOLD_NS    = 0.05;
+
+  // ==========================================================================
+  // Clocks, reset and ports
+  // ==========================================================================
+  real                        core_period_ns = 0.8333;
+  real                        fab_period_ns  = 1.0;
+
+  logic                       core_clk       = 1'b0;
+  logic                       fab_clk        = 1'b0;
+  logic                       core_rst_n     = 1'b0;
+  logic                       scan_en        = 1'b0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in        = '0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  logic                       req_valid      = 1'b0;
+  logic                       req_ready;
+  logic [2:0]                 req_op         = '0;
+  logic [ADDR_BITS-1:0]       req_addr       = '0;
+  logic [MASK_BITS-1:0]       req_mask       = '0;
+  logic [DATA_BITS-1:0]       req_data       = '0;
+  logic [GROUP_BITS-1:0]      req_group      = '0;
+  logic [TAG_BITS-1:0]        req_tag        = '0;
+
+  logic                       ret_valid;
+  logic                       ret_ready      = 1'b0;
+  logic [1:0]                 ret_kind;
+  logic [DATA_BITS-1:0]       ret_data;
+  logic [GROUP_BITS-1:0]      ret_group;
+  logic [TAG_BITS-1:0]        ret_tag;
+
+  logic                       l1_req_valid;
+  logic                       l1_req_ready;
+  logic                       l1_req_write;
+  logic [SECTOR_BITS-1:0]     l1_req_addr;
+  logic [MASK_BITS-1:0]       l1_req_mask;
+  logic [DATA_BITS-1:0]       l1_req_data;
+  logic [ID_BITS-1:0]         l1_req_id;
+  logic                       l1_rsp_valid;
+  logic                       l1_rsp_ready;
+  logic [ID_BITS-1:0]         l1_rsp_id;
+  logic [DATA_BITS-1:0]       l1_rsp_data;
+
+  logic [TEX_BITS-1:0]        tex_in         = '0;
+  logic [TEX_BITS-1:0]        tex_out;
+
+  // ==========================================================================
+  // Design and L1 partner
+  // ==========================================================================
+  lsq_top dut (
+    .core_clk     (core_clk),
+    .fab_clk      (fab_clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_op       (req_op),
+    .req_addr     (req_addr),
+    .req_mask     (req_mask),
+    .req_data     (req_data),
+    .req_group    (req_group),
+    .req_tag      (req_tag),
+    .ret_valid    (ret_valid),
+    .ret_ready    (ret_ready),
+    .ret_kind     (ret_kind),
+    .ret_data     (ret_data),
+    .ret_group    (ret_group),
+    .ret_tag      (ret_tag),
+    .l1_req_valid (l1_req_valid),
+    .l1_req_ready (l1_req_ready),
+    .l1_req_write (l1_req_write),
+    .l1_req_addr  (l1_req_addr),
+    .l1_req_mask  (l1_req_mask),
+    .l1_req_data  (l1_req_data),
+    .l1_req_id    (l1_req_id),
+    .l1_rsp_valid (l1_rsp_valid),
+    .l1_rsp_ready (l1_rsp_ready),
+    .l1_rsp_id    (l1_rsp_id),
+    .l1_rsp_data  (l1_rsp_data),
+    .tex_in       (tex_in),
+    .tex_out      (tex_out)
+  );
+
+  lsq_l1_model u_l1 (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .l1_req_valid (l1_req_valid),
+    .l1_req_ready (l1_req_ready),
+    .l1_req_write (l1_req_write),
+    .l1_req_addr  (l1_req_addr),
+    .l1_req_mask  (l1_req_mask),
+    .l1_req_data  (l1_req_data),
+    .l1_req_id    (l1_req_id),
+    .l1_rsp_valid (l1_rsp_valid),
+    .l1_rsp_ready (l1_rsp_ready),
+    .l1_rsp_id    (l1_rsp_id),
+    .l1_rsp_data  (l1_rsp_data)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  lsq_ref_model    model;
+  string           test_name        = "random";
+  longint unsigned seed             = 1;
+  longint unsigned stimulus_state   = 64'h1;
+  longint unsigned ready_state      = 64'h2;
+  longint unsigned texture_state    = 64'h3;
+  int unsigned     bench_errors     = 0;
+  bit              trace            = 1'b0;
+  realtime         request_free_time = -1.0;
+
+  longint          edge_count       = 0;
+  longint          fab_edge_count   = 0;
+  longint          last_progress    = 0;
+  int unsigned     reset_low_edges  = 0;
+  bit              reset_seen       = 1'b0;
+  longint          rise_edge        = 0;
+  longint unsigned accepts_since_rise = 0;
+
+  // Return ready pattern
+  int unsigned     ret_ready_pct    = 100;
+  bit              ret_ready_bursts = 1'b0;
+  bit              ret_hold         = 1'b0;
+  int unsigned     ret_burst_left   = 0;
+
+  // Handshake stability
+  bit              ret_stalled      = 1'b0;
+  logic [DATA_BITS+GROUP_BITS+TAG_BITS+1:0] ret_saved = '0;
+  bit              l1_stalled       = 1'b0;
+  logic [DATA_BITS+MASK_BITS+SECTOR_BITS+ID_BITS:0] l1_saved = '0;
+
+  // Texture history
+  logic [TEX_BITS-1:0] tex_older    = '0;
+  logic [TEX_BITS-1:0] tex_newer    = '0;
+  longint unsigned tex_beats        = 0;
+
+  // Measurements
+  bit              measure_accepts  = 1'b0;
+  bit              measure_returns  = 1'b0;
+  longint          accept_edges [$];
+  longint          return_edges [$];
+
+  // Random traffic settings
+  logic [SECTOR_BITS-1:0] sector_pool [$];
+  logic [GROUP_BITS-1:0]  group_pool [$];
+  int unsigned     idle_pct         = 0;
+  int unsigned     withdraw_pct     = 0;
+  bit              allow_cfg        = 1'b0;
+  int unsigned     fence_weight     = 45;
+  int unsigned     barrier_weight   = 20;
+  bit              traffic_stop     = 1'b0;
+  bit              traffic_done     = 1'b0;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  function automatic longint unsigned xorshift(inout longint unsigned state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  function automatic int unsigned urand(int unsigned range);
+    return int'(xorshift(stimulus_state) % range);
+  endfunction
+
+  function automatic word_t random_word();
+    word_t word;
+    for (int i = 0; i < DATA_BITS / 64; i++) begin
+      word[64*i +: 64] = xorshift(stimulus_state);
+    end
+    return word;
+  endfunction
+
+  function automatic void fail(string message);
+    bench_errors++;
+    $display("BENCH FAIL %0t: %s", $time, message);
+    $error("%s", message);
+  endfunction
+
+  function automatic logic [SECTOR_BITS-1:0] fresh_sector();
+    return SECTOR_BITS'(xorshift(stimulus_state));
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] sector_addr(logic [SECTOR_BITS-1:0] sector);
+    return {sector, 5'(urand(32))};
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] cfg_addr(logic [5:0] register);
+    return {32'(xorshift(stimulus_state)), register, 2'(urand(4))};
+  endfunction
+
+  function automatic logic [MASK_BITS-1:0] random_mask();
+    logic [MASK_BITS-1:0] mask;
+    case (urand(8))
+      0:       mask = '1;
+      1:       mask = 32'h0000_FFFF;
+      2:       mask = 32'hFFFF_0000;
+      3:       mask = 32'h1 << urand(32);
+      4:       mask = 32'hFF << (8 * urand(4));
+      5:       mask = 32'(xorshift(stimulus_state)) & 32'(xorshift(stimulus_state));
+      6:       mask = 32'hF << (4 * urand(8));
+      default: mask = 32'(xorshift(stimulus_state));
+    endcase
+    if (mask == '0) begin
+      mask = 32'h1 << urand(32);
+    end
+    return mask;
+  endfunction
+
+  // Nonempty subset, so that a load is covered by the store it follows
+  function automatic logic [MASK_BITS-1:0] subset_mask(logic [MASK_BITS-1:0] mask);
+    logic [MASK_BITS-1:0] subset;
+    subset = urand(3) == 0 ? mask : mask & random_mask();
+    if (subset == '0) begin
+      subset = mask;
+    end
+    return subset;
+  endfunction
+
+  function automatic logic [GROUP_BITS-1:0] random_group();
+    return GROUP_BITS'(urand(GROUPS));
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] random_tag();
+    return TAG_BITS'(urand(1 << TAG_BITS));
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  task automatic run_core_clock();
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  // Started off a core edge, so the two clocks keep drifting against each other
+  task automatic run_fab_clock();
+    #0.137;
+    forever begin
+      #(fab_period_ns / 2.0);
+      fab_clk = ~fab_clk;
+    end
+  endtask
+
+  // ==========================================================================
+  // Texture bus
+  // ==========================================================================
+  always @(negedge fab_clk) begin
+    for (int i = 0; i < TEX_BITS / 32; i++) begin
+      tex_in[32*i +: 32] <= 32'(xorshift(texture_state));
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (fab_edge_count >= 2 && tex_out !== tex_older) begin
+      fail($sformatf("tex_out differs from tex_in two fab_clk edges earlier (fab edge %0d)", fab_edge_count));
+    end
+    if (fab_edge_count >= 2) begin
+      tex_beats++;
+    end
+    tex_older = tex_newer;
+    tex_newer = tex_in;
+    fab_edge_count++;
+  end
+
+  // ==========================================================================
+  // Return ready
+  // ==========================================================================
+  always @(negedge core_clk) begin
+    if (ret_hold) begin
+      ret_ready <= 1'b0;
+    end else if (ret_burst_left > 0) begin
+      ret_burst_left <= ret_burst_left - 1;
+    end else begin
+      ret_ready      <= (xorshift(ready_state) % 100) < ret_ready_pct;
+      ret_burst_left <= ret_ready_bursts ? int'(xorshift(ready_state) % 12) : 0;
+    end
+  end
+
+  // ==========================================================================
+  // Port monitor
+  // ==========================================================================
+  function automatic void check_ports_idle(string when);
+    if (req_ready !== 1'b0 || ret_valid !== 1'b0 || l1_req_valid !== 1'b0 || l1_rsp_ready !== 1'b0) begin
+      fail($sformatf("%s: req_ready %b ret_valid %b l1_req_valid %b l1_rsp_ready %b, all must be low in reset",
+                     when, req_ready, ret_valid, l1_req_valid, l1_rsp_ready));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (trace) begin
+      if (req_valid && req_ready) begin
+        $display("TRACE %0d accept op %0d addr %h mask %h group %0d tag %0d", edge_count, req_op, req_addr,
+                 req_mask, req_group, req_tag);
+      end
+      if (ret_valid && ret_ready) begin
+        $display("TRACE %0d return kind %0d group %0d tag %0d data %h", edge_count, ret_kind, ret_group, ret_tag,
+                 ret_data);
+      end
+      if (l1_req_valid && l1_req_ready) begin
+        $display("TRACE %0d l1 %s sector %h mask %h id %h", edge_count, l1_req_write ? "write" : "read",
+                 l1_req_addr, l1_req_mask, l1_req_id);
+      end
+      if (l1_rsp_valid && l1_rsp_ready) begin
+        $display("TRACE %0d fill id %h", edge_count, l1_rsp_id);
+      end
+    end
+
+    if (!core_rst_n) begin
+      reset_low_edges++;
+      if (reset_low_edges >= 5) begin
+        check_ports_idle($sformatf("reset edge %0d", reset_low_edges));
+      end
+      ret_stalled = 1'b0;
+      l1_stalled  = 1'b0;
+    end else begin
+
+      // First edge after a reset: whatever was in flight is gone
+      if (reset_low_edges > 0) begin
+        if (reset_low_edges >= 4) begin
+          check_ports_idle("first edge after reset");
+        end
+        model.flush();
+        foreach (model.memory[sector]) begin
+          model.memory[sector] = u_l1.peek(sector);
+        end
+        if (reset_seen) begin
+          $display("INFO reset held for %0d cycles at edge %0d, request offered at the rise: %b", reset_low_edges,
+                   edge_count, req_valid);
+        end
+        reset_low_edges    = 0;
+        reset_seen         = 1'b1;
+        rise_edge          = edge_count;
+        accepts_since_rise = 0;
+        last_progress      = edge_count;
+      end
+
+      if (reset_seen) begin
+
+        // Control outputs known
+        if ($isunknown({req_ready, ret_valid, l1_req_valid, l1_rsp_ready})) begin
+          fail($sformatf("unknown value on req_ready %b ret_valid %b l1_req_valid %b l1_rsp_ready %b",
+                         req_ready, ret_valid, l1_req_valid, l1_rsp_ready));
+        end
+
+        // Ready after reset
+        if (edge_count == rise_edge + 6 && (!l1_rsp_ready || (!req_ready && accepts_since_rise == 0))) begin
+          fail($sformatf("req_ready %b l1_rsp_ready %b six cycles after reset", req_ready, l1_rsp_ready));
+        end
+        if (edge_count > rise_edge + 6 && l1_rsp_ready !== 1'b1) begin
+          fail("l1_rsp_ready low outside reset");
+        end
+
+        // Payload held while stalled
+        if (ret_stalled && (ret_valid !== 1'b1 || {ret_kind, ret_group, ret_tag, ret_data} !== ret_saved)) begin
+          fail($sformatf("return beat changed while stalled: was %h, now valid %b %h", ret_saved, ret_valid,
+                         {ret_kind, ret_group, ret_tag, ret_data}));
+        end
+        if (l1_stalled && (l1_req_valid !== 1'b1 ||
+                           {l1_req_write, l1_req_addr, l1_req_mask, l1_req_data, l1_req_id} !== l1_saved)) begin
+          fail($sformatf("L1 request changed while stalled: was %h, now valid %b %h", l1_saved, l1_req_valid,
+                         {l1_req_write, l1_req_addr, l1_req_mask, l1_req_data, l1_req_id}));
+        end
+
+        // Return port
+        if (ret_valid && !ret_stalled) begin
+          model.return_shown(ret_kind, ret_group, ret_tag, edge_count);
+        end
+        if (ret_valid && ret_ready) begin
+          model.return_taken(ret_kind, ret_group, ret_tag, ret_data);
+          last_progress = edge_count;
+          if (measure_returns) begin
+            return_edges.push_back(edge_count);
+          end
+        end
+        ret_stalled = ret_valid && !ret_ready;
+        ret_saved   = {ret_kind, ret_group, ret_tag, ret_data};
+
+        // L1 link
+        if (l1_req_valid && !l1_stalled) begin
+          model.l1_shown(l1_req_write, l1_req_addr, l1_req_mask, l1_req_data);
+        end
+        if (l1_req_valid && l1_req_ready) begin
+          model.l1_accepted(l1_req_write, l1_req_addr, l1_req_mask, l1_req_data);
+          last_progress = edge_count;
+        end
+        l1_stalled = l1_req_valid && !l1_req_ready;
+        l1_saved   = {l1_req_write, l1_req_addr, l1_req_mask, l1_req_data, l1_req_id};
+
+        if (l1_rsp_valid && l1_rsp_ready) begin
+          last_progress = edge_count;
+        end
+
+        // Request port
+        if (req_valid && req_ready) begin
+          if (accepts_since_rise == 0 && rise_edge > 20) begin
+            $display("INFO reset released at edge %0d, first access taken %0d cycles later", rise_edge,
+                     edge_count - rise_edge);
+          end
+          model.accept(req_op, req_addr, req_mask, req_data, req_group, req_tag, edge_count);
+          accepts_since_rise++;
+          last_progress = edge_count;
+          if (measure_accepts) begin
+            accept_edges.push_back(edge_count);
+          end
+        end
+      end
+    end
+
+    edge_count <= edge_count + 1;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    if (edge_count > EDGE_LIMIT || (reset_seen && edge_count - last_progress > PROGRESS_TIMEOUT)) begin
+      $display("BENCH FAIL %0t: watchdog at edge %0d, last progress at edge %0d, %0d returns and %0d stores outstanding",
+               $time, edge_count, last_progress, model.pending_returns, model.stores.size());
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Request driver
+  // ==========================================================================
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Request inputs change half a cycle from the sampling edge, or just after
+  // it when an access follows the one taken at that edge
+  function automatic void scramble_request();
+    req_valid = 1'b0;
+    req_op    = 3'(urand(8));
+    req_addr  = {SECTOR_BITS'(xorshift(stimulus_state)), 5'(urand(32))};
+    req_mask  = 32'(xorshift(stimulus_state));
+    req_data  = random_word();
+    req_group = random_group();
+    req_tag   = random_tag();
+  endfunction
+
+  // Offers one access until it is taken, or for at most patience cycles
+  task automatic offer(input logic [2:0] op, input logic [ADDR_BITS-1:0] addr, input logic [MASK_BITS-1:0] mask,
+                       input word_t data, input logic [GROUP_BITS-1:0] group, input logic [TAG_BITS-1:0] tag,
+                       input int patience, output bit taken);
+    int waited;
+    if ($realtime != request_free_time) begin
+      @(negedge core_clk);
+    end
+    req_valid = 1'b1;
+    req_op    = op;
+    req_addr  = addr;
+    req_mask  = mask;
+    req_data  = data;
+    req_group = group;
+    req_tag   = tag;
+    waited    = 0;
+    taken     = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      waited++;
+      if (req_ready) begin
+        taken = 1'b1;
+        break;
+      end
+      if (patience > 0 && waited >= patience) begin
+        break;
+      end
+    end
+    #(INPUT_HOLD_NS);
+    scramble_request();
+    request_free_time = $realtime;
+  endtask
+
+  task automatic issue(input logic [2:0] op, input logic [ADDR_BITS-1:0] addr, input logic [MASK_BITS-1:0] mask,
+                       input word_t data, input logic [GROUP_BITS-1:0] group);
+    bit taken;
+    offer(op, addr, mask, data, group, random_tag(), 0, taken);
+  endtask
+
+  task automatic load(logic [SECTOR_BITS-1:0] sector, logic [MASK_BITS-1:0] mask, logic [GROUP_BITS-1:0] group);
+    issue(OP_LOAD, sector_addr(sector), mask, random_word(), group);
+  endtask
+
+  task automatic store(logic [SECTOR_BITS-1:0] sector, logic [MASK_BITS-1:0] mask, logic [GROUP_BITS-1:0] group);
+    issue(OP_STORE, sector_addr(sector), mask, random_word(), group);
+  endtask
+
+  task automatic fence(bit barrier, logic [GROUP_BITS-1:0] group);
+    issue(barrier ? OP_BARRIER : OP_FENCE, {SECTOR_BITS'(xorshift(stimulus_state)), 5'(urand(32))},
+          random_mask(), random_word(), group);
+  endtask
+
+  task automatic cfg_write(logic [5:0] register, logic [31:0] value);
+    issue(OP_CFG_WRITE, cfg_addr(register), random_mask(), {224'(xorshift(stimulus_state)), value}, random_group());
+  endtask
+
+  task automatic cfg_read(logic [5:0] register);
+    issue(OP_CFG_READ, cfg_addr(register), random_mask(), random_word(), random_group());
+  endtask
+
+  task automatic wait_idle(int timeout = IDLE_TIMEOUT);
+    int waited;
+    waited = 0;
+    while (!model.idle() || !u_l1.idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("no drain within %0d cycles: %0d returns and %0d stores outstanding", timeout,
+                       model.pending_returns, model.stores.size()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  // ==========================================================================
+  // Port settings
+  // ==========================================================================
+
+  // The strict fence check needs an always-ready return port, so that an ACK
+  // reaches ret_valid at a fixed distance from its grant. Switching to it is
+  // done only when nothing is outstanding.
+  task automatic set_return(int unsigned pct, bit bursts);
+    if (pct == 100 && !model.strict_fence) begin
+      wait_idle();
+    end
+    ret_ready_pct      = pct;
+    ret_ready_bursts   = bursts;
+    model.strict_fence = (pct == 100);
+    @(negedge core_clk);
+  endtask
+
+  task automatic set_l1(int unsigned latency, int unsigned pct, bit bursts, int unsigned gap_pct);
+    u_l1.latency      = latency;
+    u_l1.ready_pct    = pct;
+    u_l1.ready_bursts = bursts;
+    u_l1.gap_pct      = gap_pct;
+  endtask
+
+  task automatic hold_l1(bit hold);
+    u_l1.hold_ready = hold;
+    @(negedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+  function automatic logic [SECTOR_BITS-1:0] pool_sector();
+    return sector_pool[urand(sector_pool.size())];
+  endfunction
+
+  function automatic logic [GROUP_BITS-1:0] pool_group();
+    return group_pool[urand(group_pool.size())];
+  endfunction
+
+  function automatic void make_pools(int sectors, int groups);
+    sector_pool.delete();
+    group_pool.delete();
+    for (int i = 0; i < sectors; i++) begin
+      sector_pool.push_back(fresh_sector());
+    end
+    for (int i = 0; i < groups; i++) begin
+      group_pool.push_back(groups >= GROUPS ? GROUP_BITS'(i) : random_group());
+    end
+  endfunction
+
+  task automatic random_access();
+    int unsigned choice;
+    logic [2:0]  op;
+    logic [5:0]  register;
+    logic [31:0] value;
+    bit          taken;
+
+    if (idle_pct > 0 && urand(100) < idle_pct) begin
+      wait_cycles(1 + urand(4));
+    end
+
+    choice = urand(1000);
+    if (choice < fence_weight) begin
+      op = OP_FENCE;
+    end else if (choice < fence_weight + barrier_weight) begin
+      op = OP_BARRIER;
+    end else if (choice < fence_weight + barrier_weight + 35) begin
+      op = 3'd6 + 3'(urand(2));
+    end else if (choice < fence_weight + barrier_weight + 50 && allow_cfg) begin
+      op = urand(2) == 0 ? OP_CFG_READ : OP_CFG_WRITE;
+    end else if (choice < fence_weight + barrier_weight + 50 + (950 - fence_weight - barrier_weight) / 2) begin
+      op = OP_STORE;
+    end else begin
+      op = OP_LOAD;
+    end
+
+    case (op)
+      OP_CFG_READ: begin
+        register = urand(4) == 3 ? 6'(3 + urand(61)) : 6'(urand(3));
+        offer(op, cfg_addr(register), random_mask(), random_word(), pool_group(), random_tag(), 0, taken);
+      end
+      OP_CFG_WRITE: begin
+        case (urand(4))
+          0:       begin register = CFG_CTRL; value = 32'(xorshift(stimulus_state)); end
+          1:       begin register = CFG_ID;   value = 32'(xorshift(stimulus_state)); end
+          2:       begin register = CFG_BIST; value = 32'(xorshift(stimulus_state)) & ~32'h1; end
+          default: begin register = 6'(3 + urand(61)); value = 32'(xorshift(stimulus_state)); end
+        endcase
+        offer(op, cfg_addr(register), random_mask(), {224'(xorshift(stimulus_state)), value}, pool_group(),
+              random_tag(), 0, taken);
+      end
+      default: begin
+        // A withdrawn access is replaced by a new one
+        if (withdraw_pct > 0 && urand(100) < withdraw_pct) begin
+          offer(op, sector_addr(pool_sector()), random_mask(), random_word(), pool_group(), random_tag(),
+                1 + urand(3), taken);
+        end else begin
+          offer(op, sector_addr(pool_sector()), random_mask(), random_word(), pool_group(), random_tag(), 0,
+                taken);
+        end
+      end
+    endcase
+  endtask
+
+  task automatic background_traffic();
+    traffic_done = 1'b0;
+    while (!traffic_stop) begin
+      random_access();
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+  function automatic real accept_percent(longint warmup);
+    longint first;
+    longint last;
+    longint count;
+    if (accept_edges.size() < 2) begin
+      return 0.0;
+    end
+    first = accept_edges[0] + warmup;
+    last  = accept_edges[accept_edges.size() - 1];
+    count = 0;
+    foreach (accept_edges[i]) begin
+      if (accept_edges[i] >= first) begin
+        count++;
+      end
+    end
+    return 100.0 * real'(count) / real'(last - first + 1);
+  endfunction
+
+  // ==========================================================================
+  // Run: forwarding workload
+  // ==========================================================================
+  task automatic run_forwarding();
+    logic [SECTOR_BITS-1:0] stream_sector [4];
+    logic [MASK_BITS-1:0]   stream_load [4];
+    logic [MASK_BITS-1:0]   store_mask;
+    logic [MASK_BITS-1:0]   load_mask;
+    int                     stream;
+
+    set_return(100, 1'b0);
+    set_l1(8 * ENTRIES, 100, 1'b0, 0);
+
+    // Four streams, revisited every eight cycles, so each store meets the
+    // load of its stream that is still on its way back
+    for (int i = 0; i < 4; i++) begin
+      stream_sector[i] = fresh_sector();
+      stream_load[i]   = '1;
+    end
+
+    accept_edges.delete();
+    measure_accepts = 1'b1;
+    for (int pair = 0; pair < FORWARD_PAIRS; pair++) begin
+      stream = pair % 4;
+      if (urand(16) == 0) begin
+        stream_sector[stream] = fresh_sector();
+      end
+      store_mask = random_mask() | (stream_load[stream] & (32'h1 << urand(32)));
+      if ((store_mask & stream_load[stream]) == '0) begin
+        store_mask |= stream_load[stream];
+      end
+      load_mask = subset_mask(store_mask);
+      store(stream_sector[stream], store_mask, random_group());
+      load(stream_sector[stream], load_mask, random_group());
+      stream_load[stream] = load_mask;
+    end
+    measure_accepts = 1'b0;
+
+    $display("FIGURE accept_pct %0.2f", accept_percent(0));
+    wait_idle();
+    $display("INFO forwarding workload: %0d accesses, %0d L1 reads", 2 * FORWARD_PAIRS, model.read_count);
+  endtask
+
+  // ==========================================================================
+  // Run: forwarding latency
+  // ==========================================================================
+  task automatic run_latency();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+
+    set_return(100, 1'b0);
+    set_l1(8 * ENTRIES, 100, 1'b0, 0);
+    model.measure_latency = 1'b1;
+
+    for (int trial = 0; trial < LATENCY_TRIALS; trial++) begin
+      sector = fresh_sector();
+      mask   = random_mask();
+      store(sector, mask, random_group());
+      load(sector, subset_mask(mask), random_group());
+      wait_idle();
+      wait_cycles(urand(6));
+    end
+
+    model.measure_latency = 1'b0;
+    $display("FIGURE fwd_latency_cycles %0d", model.latency_max);
+    if (model.read_count != 0) begin
+      $display("INFO %0d of %0d loads read the L1 instead of forwarding", model.read_count, LATENCY_TRIALS);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: all-miss loads
+  // ==========================================================================
+  task automatic run_miss();
+    set_return(100, 1'b0);
+    set_l1(8 * ENTRIES, 100, 1'b0, 0);
+
+    accept_edges.delete();
+    measure_accepts = 1'b1;
+    for (int i = 0; i < MISS_LOADS; i++) begin
+      load(fresh_sector(), random_mask(), random_group());
+    end
+    measure_accepts = 1'b0;
+
+    $display("FIGURE miss_accept_pct %0.2f", accept_percent(MISS_WARMUP));
+    wait_idle();
+    if (model.read_count != MISS_LOADS) begin
+      fail($sformatf("%0d loads to distinct sectors sent %0d L1 reads", MISS_LOADS, model.read_count));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: one group alone
+  // ==========================================================================
+  task automatic run_group();
+    logic [GROUP_BITS-1:0] group;
+    longint                first;
+    longint                last;
+
+    set_return(100, 1'b0);
+    set_l1(20, 100, 1'b0, 0);
+    group = random_group();
+
+    return_edges.delete();
+    measure_returns = 1'b1;
+    for (int i = 0; i < GROUP_LOADS; i++) begin
+      load(fresh_sector(), random_mask(), group);
+    end
+    wait_idle();
+    measure_returns = 1'b0;
+
+    first = return_edges[GROUP_SKIP];
+    last  = return_edges[GROUP_LOADS - GROUP_SKIP - 1];
+    $display("FIGURE group_return_pct %0.2f",
+             100.0 * real'(GROUP_LOADS - 2 * GROUP_SKIP - 1) / real'(last - first));
+  endtask
+
+  // ==========================================================================
+  // Run: random ordering traffic
+  // ==========================================================================
+  task automatic run_random();
+    int unsigned ret_choice;
+    int unsigned l1_choice;
+    int unsigned latencies [5] = '{2, 9, 40, 120, 8 * ENTRIES};
+    int          bist_phase;
+    int          heavy_phase;
+    longint      phase_start;
+    longint      phase_accepts;
+
+    bist_phase  = 1 + urand(RANDOM_PHASES - 1);
+    heavy_phase = urand(RANDOM_PHASES);
+    for (int phase = 0; phase < RANDOM_PHASES; phase++) begin
+      ret_choice = urand(4);
+      l1_choice  = urand(4);
+      case (ret_choice)
+        0:       set_return(100, 1'b0);
+        1:       set_return(75, 1'b0);
+        2:       set_return(50, 1'b1);
+        default: set_return(30, 1'b0);
+      endcase
+      case (l1_choice)
+        0:       set_l1(latencies[urand(5)], 100, 1'b0, 0);
+        1:       set_l1(latencies[urand(4)], 70, 1'b0, 30);
+        2:       set_l1(latencies[urand(4)], 50, 1'b1, 60);
+        default: set_l1(latencies[urand(3)], 35, 1'b0, 10);
+      endcase
+      make_pools(2 + urand(7), urand(3) == 0 ? GROUPS : 1 + urand(4));
+      idle_pct       = urand(2) == 0 ? 0 : urand(30);
+      withdraw_pct   = urand(2) == 0 ? 0 : 10;
+      allow_cfg      = 1'b1;
+      fence_weight   = 45;
+      barrier_weight = 20;
+
+      // Fence-heavy phase at full port rate, for the fence capacity record
+      if (phase == heavy_phase) begin
+        set_return(100, 1'b0);
+        set_l1(40, 100, 1'b0, 0);
+        make_pools(16, 8);
+        idle_pct       = 0;
+        withdraw_pct   = 0;
+        allow_cfg      = 1'b0;
+        fence_weight   = 150;
+        barrier_weight = 50;
+      end
+      $display("INFO phase %0d: return %0d%%, L1 latency %0d ready %0d%% gaps %0d%%, %0d sectors, %0d groups",
+               phase, ret_ready_pct, u_l1.latency, u_l1.ready_pct, u_l1.gap_pct, sector_pool.size(),
+               group_pool.size());
+
+      cfg_write(CFG_CTRL, 32'(phase % 2));
+      cfg_read(CFG_CTRL);
+      phase_start   = edge_count;
+      phase_accepts = longint'(model.accepted);
+      for (int i = 0; i < PHASE_ACCESSES; i++) begin
+        random_access();
+        if (phase == bist_phase && i == PHASE_ACCESSES / 2) begin
+          cfg_write(CFG_BIST, 32'h1);
+          cfg_read(CFG_BIST);
+        end
+      end
+      if (phase == heavy_phase) begin
+        $display("INFO fence-heavy phase: %0d accesses in %0d cycles (%0.1f%%)",
+                 longint'(model.accepted) - phase_accepts, edge_count - phase_start,
+                 100.0 * real'(longint'(model.accepted) - phase_accepts) / real'(edge_count - phase_start));
+      end
+    end
+    allow_cfg      = 1'b0;
+    idle_pct       = 0;
+    fence_weight   = 45;
+    barrier_weight = 20;
+    set_l1(9, 100, 1'b0, 0);
+    set_return(100, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Directed cases
+  // ==========================================================================
+
+  // Dependent accesses back to back to one sector, in every order
+  task automatic directed_pairs();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   first_mask;
+    logic [MASK_BITS-1:0]   mask;
+    logic [GROUP_BITS-1:0]  group;
+    int                     length;
+
+    for (int disable_fwd = 0; disable_fwd < 2; disable_fwd++) begin
+      cfg_write(CFG_CTRL, 32'(disable_fwd));
+      for (int pattern = 0; pattern < 4 + 8 + 16; pattern++) begin
+        length = pattern < 4 ? 2 : (pattern < 12 ? 3 : 4);
+        for (int relation = 0; relation < 4; relation++) begin
+          sector     = fresh_sector();
+          first_mask = relation == 0 ? '1 : random_mask();
+          group      = random_group();
+          for (int step = 0; step < length; step++) begin
+            case (relation)
+              0:       mask = '1;
+              1:       mask = step == 0 ? first_mask : subset_mask(first_mask);
+              2:       mask = random_mask() | (first_mask & -first_mask);
+              default: mask = 32'hFF << (8 * ((step + pattern) % 4));
+            endcase
+            if (((pattern - (pattern < 4 ? 0 : (pattern < 12 ? 4 : 12))) >> step) & 1) begin
+              store(sector, mask, urand(2) == 0 ? group : random_group());
+            end else begin
+              load(sector, mask, urand(2) == 0 ? group : random_group());
+            end
+          end
+          wait_idle();
+        end
+      end
+    end
+    cfg_write(CFG_CTRL, 32'h0);
+  endtask
+
+  // Store, fence, load to one sector while the fence is held long enough for
+  // the store entry to be freed and reused
+  task automatic directed_fence_reuse();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+    logic [GROUP_BITS-1:0]  group;
+
+    set_l1(150, 100, 1'b0, 0);
+    for (int variant = 0; variant < 8; variant++) begin
+      sector = fresh_sector();
+      mask   = random_mask();
+      group  = random_group();
+      load(fresh_sector(), random_mask(), group);
+      store(sector, mask, group);
+      fence(variant % 2 == 1, group);
+      wait_cycles(variant / 2);
+      load(sector, subset_mask(mask), group);
+      wait_cycles(12 + 4 * variant);
+      for (int i = 0; i < 6; i++) begin
+        store(sector, random_mask(), group + 6'(1 + i % 2));
+      end
+      for (int i = 0; i < 3; i++) begin
+        load(sector, random_mask(), group + 6'(i));
+      end
+      wait_idle();
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // The store's drain is accepted in each cycle around the load's forward
+  task automatic directed_drain_sweep();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+
+    set_l1(12, 100, 1'b0, 0);
+    for (int release_at = 0; release_at < 22; release_at++) begin
+      sector = fresh_sector();
+      mask   = urand(2) == 0 ? '1 : random_mask();
+      hold_l1(1'b1);
+      store(sector, mask, random_group());
+      fork
+        begin
+          wait_cycles(release_at);
+          u_l1.hold_ready = 1'b0;
+        end
+        begin
+          load(sector, subset_mask(mask), random_group());
+          for (int i = 0; i < 4; i++) begin
+            store(sector, random_mask(), random_group());
+          end
+          load(sector, random_mask(), random_group());
+        end
+      join
+      wait_idle();
+    end
+  endtask
+
+  // Alternating stores and forwarded loads to one sector must not starve
+  // the store drains
+  task automatic directed_hot_sector();
+    logic [SECTOR_BITS-1:0] sector;
+    longint unsigned        writes_before;
+    longint                 first_store;
+    longint                 first_write;
+    bit                     write_seen;
+
+    set_l1(10, 100, 1'b0, 0);
+    sector        = fresh_sector();
+    writes_before = model.write_count;
+    write_seen    = 1'b0;
+    first_write   = 0;
+    fork
+      begin
+        while (model.write_count == writes_before) begin
+          @(posedge core_clk);
+        end
+        first_write = edge_count;
+        write_seen  = 1'b1;
+      end
+      begin
+        store(sector, '1, random_group());
+        first_store = edge_count;
+        load(sector, random_mask(), random_group());
+        for (int i = 1; i < HOT_PAIRS; i++) begin
+          store(sector, urand(2) == 0 ? '1 : random_mask(), random_group());
+          load(sector, random_mask(), random_group());
+        end
+      end
+    join
+    $display("INFO hot sector: first drain accepted %0d cycles after the first store", first_write - first_store);
+    if (!write_seen || first_write - first_store > HOT_DRAIN_LIMIT) begin
+      fail($sformatf("hot sector: first drain reached the L1 %0d cycles after the first store (limit %0d)",
+                     first_write - first_store, HOT_DRAIN_LIMIT));
+    end
+    wait_idle();
+  endtask
+
+  // With the L1 stalled, a covered load must forward and return; with
+  // FWD_DISABLE it must wait for the L1 and read it once
+  task automatic directed_stalled_forward();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [GROUP_BITS-1:0]  group;
+    longint unsigned        loads_before;
+    longint unsigned        reads_before;
+
+    set_l1(12, 100, 1'b0, 0);
+    for (int disable_fwd = 0; disable_fwd < 2; disable_fwd++) begin
+      cfg_write(CFG_CTRL, 32'(disable_fwd));
+      for (int trial = 0; trial < 4; trial++) begin
+        wait_idle();
+        sector       = fresh_sector();
+        group        = random_group();
+        loads_before = model.returned_loads;
+        reads_before = model.read_count;
+        hold_l1(1'b1);
+        for (int i = 0; i < 4; i++) begin
+          store(sector, '1, random_group());
+        end
+        load(sector, random_mask(), group);
+        wait_cycles(60);
+        if (disable_fwd == 0 && model.returned_loads != loads_before + 1) begin
+          fail("a load covered by an undrained store did not return while the L1 was stalled");
+        end
+        if (disable_fwd == 1 && model.returned_loads != loads_before) begin
+          fail("a load returned while the L1 was stalled although FWD_DISABLE was set");
+        end
+        hold_l1(1'b0);
+        wait_idle();
+        if (model.read_count - reads_before != longint'(disable_fwd)) begin
+          fail($sformatf("load sent %0d L1 reads with FWD_DISABLE %0d, expected %0d",
+                         model.read_count - reads_before, disable_fwd, disable_fwd));
+        end
+      end
+    end
+    cfg_write(CFG_CTRL, 32'h0);
+  endtask
+
+  // A drained store that is kept for a pending forward must not forward to
+  // a later load
+  task automatic directed_kept_store();
+    logic [SECTOR_BITS-1:0] sector;
+
+    set_return(40, 1'b1);
+    set_l1(10, 100, 1'b0, 0);
+    for (int first_gap = 0; first_gap < 6; first_gap++) begin
+      for (int second_gap = 0; second_gap < 6; second_gap++) begin
+        sector = fresh_sector();
+        store(sector, '1, random_group());
+        wait_cycles(first_gap);
+        load(sector, 32'h0000_FFFF, random_group());
+        store(sector, 32'hFFFF_0000, random_group());
+        wait_cycles(second_gap);
+        load(sector, 32'hFFFF_0000, random_group());
+        load(sector, '1, random_group());
+        wait_idle();
+      end
+    end
+    set_return(100, 1'b0);
+  endtask
+
+  // Stores arriving back to back while an older drain waits at the L1
+  task automatic directed_store_burst();
+    logic [SECTOR_BITS-1:0] sector;
+
+    set_l1(12, 100, 1'b0, 0);
+    for (int variant = 0; variant < 6; variant++) begin
+      sector = fresh_sector();
+      hold_l1(1'b1);
+      store(sector, '1, random_group());
+      wait_cycles(8 + variant);
+      for (int i = 0; i < 10; i++) begin
+        store(sector, random_mask(), random_group());
+        if (i % 3 == 2) begin
+          load(sector, random_mask(), random_group());
+        end
+      end
+      wait_cycles(3 * variant);
+      hold_l1(1'b0);
+      wait_idle();
+    end
+  endtask
+
+  // A forwarded load of a group becomes ready around the cycle its missed
+  // predecessor is granted, and must still return after it
+  task automatic directed_overtake();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+    logic [GROUP_BITS-1:0]  group;
+
+    set_l1(30, 100, 1'b0, 0);
+    group = random_group();
+    for (int offset = 0; offset < 28; offset++) begin
+      load(fresh_sector(), random_mask(), group);
+      wait_cycles(18 + offset);
+      sector = fresh_sector();
+      mask   = random_mask();
+      store(sector, mask, group + 6'd1);
+      load(sector, subset_mask(mask), group);
+      load(sector, subset_mask(mask), group + 6'd2);
+      load(sector, subset_mask(mask), group);
+      wait_idle();
+    end
+  endtask
+
+  // One group streaming forwarded and missed loads back to back
+  task automatic directed_group_stream();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+    logic [GROUP_BITS-1:0]  group;
+
+    set_l1(20, 100, 1'b0, 0);
+    group = random_group();
+    for (int i = 0; i < 150; i++) begin
+      if (urand(2) == 0) begin
+        sector = fresh_sector();
+        mask   = random_mask();
+        store(sector, mask, group);
+        load(sector, subset_mask(mask), group);
+      end else begin
+        load(fresh_sector(), random_mask(), group);
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Configuration registers, CFG ordering and unused opcodes
+  task automatic directed_cfg();
+    logic [GROUP_BITS-1:0] group;
+
+    cfg_read(CFG_ID);
+    cfg_read(CFG_CTRL);
+    cfg_read(CFG_BIST);
+    cfg_write(CFG_ID, 32'h1234_5678);
+    cfg_read(CFG_ID);
+    cfg_write(CFG_CTRL, 32'hFFFF_FFFF);
+    cfg_read(CFG_CTRL);
+    cfg_write(CFG_CTRL, 32'hFFFF_FFFE);
+    cfg_read(CFG_CTRL);
+    cfg_write(CFG_BIST, 32'hFFFF_FFFE);
+    cfg_read(CFG_BIST);
+    for (int i = 0; i < 6; i++) begin
+      cfg_write(6'(3 + urand(61)), 32'(xorshift(stimulus_state)));
+      cfg_read(6'(3 + urand(61)));
+    end
+    cfg_read(CFG_CTRL);
+    wait_idle();
+
+    // CFG behind slow loads and undrained stores
+    set_l1(60, 100, 1'b0, 0);
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 6; j++) begin
+        load(fresh_sector(), random_mask(), random_group());
+        store(fresh_sector(), random_mask(), random_group());
+      end
+      if (i % 2 == 0) begin
+        cfg_read(6'(urand(4)));
+      end else begin
+        cfg_write(CFG_CTRL, 32'(i / 2));
+      end
+      load(fresh_sector(), random_mask(), random_group());
+    end
+    cfg_write(CFG_CTRL, 32'h0);
+    wait_idle();
+
+    // Unused opcodes answer ERROR in group order
+    group = random_group();
+    for (int i = 0; i < 6; i++) begin
+      load(fresh_sector(), random_mask(), group);
+      issue(3'd6 + 3'(i % 2), sector_addr(fresh_sector()), random_mask(), random_word(), group);
+      issue(3'd7 - 3'(i % 2), sector_addr(fresh_sector()), random_mask(), random_word(), group + 6'd1);
+    end
+    wait_idle();
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // Fences and barriers behind slow loads and stores of several groups
+  task automatic directed_fences();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [GROUP_BITS-1:0]  group;
+
+    set_l1(80, 100, 1'b0, 0);
+    for (int variant = 0; variant < 8; variant++) begin
+      group  = random_group();
+      sector = fresh_sector();
+      load(fresh_sector(), random_mask(), group);
+      load(fresh_sector(), random_mask(), group + 6'd1);
+      store(sector, '1, group);
+      store(fresh_sector(), random_mask(), group + 6'd1);
+      if (variant % 4 == 3) begin
+        hold_l1(1'b1);
+      end
+      fence(variant % 2 == 1, group);
+      load(sector, random_mask(), group);
+      store(sector, random_mask(), group);
+      load(fresh_sector(), random_mask(), group);
+      load(sector, random_mask(), group + 6'd1);
+      fence(variant % 4 >= 2, group + 6'd1);
+      store(sector, random_mask(), group + 6'd1);
+      if (variant % 4 == 3) begin
+        wait_cycles(40);
+        hold_l1(1'b0);
+      end
+      wait_idle();
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  task automatic run_directed();
+    set_return(100, 1'b0);
+    set_l1(12, 100, 1'b0, 0);
+    directed_cfg();
+    directed_pairs();
+    directed_stalled_forward();
+    directed_fence_reuse();
+    directed_drain_sweep();
+    directed_hot_sector();
+    directed_kept_store();
+    directed_store_burst();
+    directed_overtake();
+    directed_group_stream();
+    directed_fences();
+  endtask
+
+  // ==========================================================================
+  // Runs: BIST
+  // ==========================================================================
+  task automatic run_bist();
+    set_return(100, 1'b0);
+    set_l1(20, 100, 1'b0, 0);
+    cfg_read(CFG_BIST);
+    cfg_read(CFG_ID);
+    make_pools(6, 8);
+    for (int i = 0; i < 150; i++) begin
+      random_access();
+    end
+    cfg_write(CFG_BIST, 32'h1);
+    cfg_read(CFG_BIST);
+    cfg_write(CFG_BIST, 32'hFFFF_FFFE);
+    cfg_read(CFG_BIST);
+    for (int i = 0; i < 300; i++) begin
+      random_access();
+    end
+    cfg_write(CFG_BIST, 32'hFFFF_FFFF);
+    cfg_read(CFG_BIST);
+    cfg_read(CFG_CTRL);
+  endtask
+
+  task automatic run_bist_fault();
+    set_return(100, 1'b0);
+    cfg_read(CFG_BIST);
+    cfg_write(CFG_BIST, 32'h1);
+    cfg_read(CFG_BIST);
+    cfg_read(CFG_ID);
+    cfg_write(CFG_BIST, 32'h1);
+    cfg_read(CFG_BIST);
+  endtask
+
+  // ==========================================================================
+  // Run: reset in mid-traffic
+  // ==========================================================================
+  task automatic pulse_reset(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_reset();
+    set_return(100, 1'b0);
+    set_l1(40, 100, 1'b0, 0);
+    cfg_write(CFG_CTRL, 32'h1);
+    cfg_write(CFG_BIST, 32'h1);
+    cfg_read(CFG_BIST);
+    cfg_read(CFG_CTRL);
+
+    for (int round = 0; round < 3; round++) begin
+      set_return(round == 1 ? 100 : 70, round == 2);
+      set_l1(20 + urand(60), 80, 1'b0, 20);
+      make_pools(3 + urand(6), 1 + urand(6));
+      idle_pct     = 0;
+      withdraw_pct = 0;
+      allow_cfg    = 1'b0;
+      traffic_stop = 1'b0;
+      fork
+        background_traffic();
+      join_none
+      wait_cycles(150 + urand(450));
+
+      // The access on the port at the rise is offered in the first cycle after reset
+      pulse_reset(round == 2 ? 7 : 4);
+      wait_cycles(200 + urand(200));
+      traffic_stop = 1'b1;
+      wait (traffic_done);
+      wait_idle();
+
+      cfg_read(CFG_CTRL);
+      cfg_read(CFG_BIST);
+      cfg_write(CFG_CTRL, 32'h1);
+    end
+    set_l1(12, 100, 1'b0, 0);
+    set_return(100, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+  task automatic finish_run();
+    set_l1(4, 100, 1'b0, 0);
+    u_l1.hold_ready = 1'b0;
+    ret_hold        = 1'b0;
+    ret_ready_pct   = 100;
+    wait_idle();
+    wait_cycles(64);
+
+    model.final_check();
+    foreach (model.memory[sector]) begin
+      if (u_l1.peek(sector) !== model.memory[sector]) begin
+        fail($sformatf("L1 sector %h holds %h, the reference holds %h", sector, u_l1.peek(sector),
+                       model.memory[sector]));
+        break;
+      end
+    end
+    if (u_l1.fill_count + u_l1.dropped_count != u_l1.read_count) begin
+      fail($sformatf("L1 saw %0d reads, gave %0d fills and dropped %0d in reset", u_l1.read_count,
+                     u_l1.fill_count, u_l1.dropped_count));
+    end
+
+    $display("INFO %0d accesses accepted (%0d loads, %0d stores, %0d fences, %0d CFG), %0d returns (%0d ERROR)",
+             model.accepted, model.load_count, model.store_count, model.fence_count, model.cfg_count,
+             model.returned, model.error_returns);
+    $display("INFO %0d L1 reads, %0d L1 writes, %0d texture beats, %0d core cycles",
+             model.read_count, model.write_count, tex_beats, edge_count);
+    $display("INFO fence checks: %0d acknowledgements, %0d L1 requests behind a fence of their group",
+             model.ack_checks, model.fenced_requests);
+
+    if (bench_errors + model.error_count + u_l1.error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", bench_errors + model.error_count + u_l1.error_count);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    trace = $test$plusargs("trace");
+
+    stimulus_state = mix64(seed ^ 64'h5151_0000);
+    ready_state    = mix64(seed ^ 64'h5151_1111);
+    texture_state  = mix64(seed ^ 64'h5151_2222);
+    if (stimulus_state == 0) stimulus_state = 1;
+    if (ready_state == 0) ready_state = 1;
+    if (texture_state == 0) texture_state = 1;
+
+    model              = new(mix64(seed ^ 64'h5151_3333), $test$plusargs("sram_fault"));
+    u_l1.memory_seed   = model.memory_seed;
+    u_l1.random_state  = mix64(seed ^ 64'h5151_4444) | 64'h1;
+    $display("INFO test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
+
+    fork
+      run_core_clock();
+      run_fab_clock();
+    join_none
+
+    // Power-on reset
+    core_rst_n = 1'b0;
+    repeat (10) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+
+    case (test_name)
+      "forwarding": run_forwarding();
+      "latency":    run_latency();
+      "miss":       run_miss();
+      "group":      run_group();
+      "random":     run_random();
+      "directed":   run_directed();
+      "bist":       run_bist();
+      "bist_fault": run_bist_fault();
+      "reset":      run_reset();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
