@@ -10,10 +10,10 @@ concrete cases through it step by step, and each finding was then fixed in the p
 the reason why it needs no fix, as the following table shows.
 
 Rows R1 to R17 come from the first reading and rows S1 to S5 from a second one. Rows P1 and P2
-record changes to the plan that no finding names. The fixes stand in the specification. The
-cover names the testbench run, the model run by ``make model``, or the layout run that will
-show the case. None of these runs has been made yet, and each run record in ``runs/`` names
-the rows that it closes.
+record changes to the plan that no finding names. The plan as changed was reviewed again in the
+same way, which gave rows V1 to V8, and the protocol models gave rows M1 and M2. The fixes stand
+in the specification. The cover names the testbench run, the model run by ``make model``, or
+the layout run that shows the case. The run records in ``runs/`` give the results.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +209,73 @@ the rows that it closes.
      - The top keeps grant reads and fills to one slice in different cycles, the write-back of
        a staged word yields to both, and ``l1_rsp_ready`` is high outside reset.
      - miss, random, directed
+   * - V1
+     - A new item of a group is appended in the cycle that the group's only item is granted.
+       The head moves to the empty prefetched next, nothing points to the new item, and the
+       group, its fences and every later configuration access stop for good.
+     - serious
+     - An item appended behind the item being granted or refilled is linked in the same cycle,
+       and the head is refilled from it.
+     - group (one group alone, every cycle a grant and an append), random, directed
+   * - V2
+     - A staged word missed its offer and waits for a free return SRAM cycle to be written
+       back. A steady stream of fills and grant reads to its slice denies every cycle, so the
+       word is never ready and its group stops.
+     - serious
+     - The slice raises ``writeback_pending`` and the top grants it no SRAM read until the
+       word is written back. Fills to one slice are bounded by its outstanding reads.
+     - random, directed; not covered yet by a run that holds fills to one slice for long
+   * - V3
+     - ``req_ready`` and ``l1_rsp_ready`` come from registers that leave reset a cycle after
+       the logic behind them, so a beat is accepted while that logic is already in reset.
+     - serious
+     - The handshake registers are reset from the synchronizer's output, one cycle ahead of
+       the rest of the top.
+     - reset
+   * - V4
+     - One group's loads all miss. Its head's slice receives a fill in one cycle of nine on
+       average, and the head cannot be granted then, which caps the group near 89% of one
+       return per cycle.
+     - serious
+     - None in this release: the measured rate is recorded against the goal, and a fill
+       buffer in each slice that yields to grants is the fix if the rate falls short.
+     - group (measured 90.2% with forwarded and missing loads mixed)
+   * - V5
+     - The staged offer crosses the spine into the return arbiter and its grant register in
+       one cycle, which may not fit the half period left outside the slice.
+     - minor
+     - None until layout shows the path failing. A registered early notice of each forward
+       read, one cycle ahead of the offer, is the fix.
+     - first top trial run (offer to grant paths)
+   * - V6
+     - The top's eight chains hold 8,400 flops, and the top has about 18,100.
+     - minor
+     - The top has 16 chains of its own, so the scan ports are 112 wide.
+     - floorplan check on chain lengths
+   * - V7
+     - ``req_ready`` comes from a register, so a beat can be accepted in the cycle after a
+       CFG access, before that access has been performed.
+     - minor
+     - The ``req_ready`` register is loaded from ``req_valid`` and ``req_op`` at the pins,
+       so the port closes at the edge after a CFG access.
+     - random (no acceptance at the edge after a CFG access)
+   * - V8
+     - CFG_READ and ERROR items have no stated pool size and no stall rule, so a group could
+       pile up more of them than the top can hold.
+     - minor
+     - The top holds eight such items and the request port stalls while all are taken.
+     - random (unused opcodes behind a long miss)
+   * - M1
+     - A FENCE is released in the cycle a younger access of its group is compared. The new
+       dependency row takes the fence's bit after the release has cleared its column, and the
+       access waits on a free entry.
+     - serious
+     - A column clear of an edge wins over the row written at that edge.
+     - pipeline model, directed (load of a group at every delay after its fence)
+   * - M2
+     - Stores with disjoint masks to one sector drain out of acceptance order, against a rule
+       that wrote sector order.
+     - minor
+     - The rule is byte order. Writes that overlap reach the L1 in acceptance order, and no
+       load can tell the order of disjoint writes.
+     - message model (byte-order variant passes), random

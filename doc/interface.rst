@@ -305,14 +305,14 @@ The clock, reset and scan ports are listed in the following table.
      - scan shift enable, low in functional mode
    * - ``scan_in``
      - in
-     - 104
+     - 112
      - 100 MHz
      - south
-     - scan chain inputs. Bits 0 to 7 are the top's own chains, bit 8 + 12 s + c is chain
+     - scan chain inputs. Bits 0 to 15 are the top's own chains, bit 16 + 12 s + c is chain
        c of slice s.
    * - ``scan_out``
      - out
-     - 104
+     - 112
      - 100 MHz
      - south
      - scan chain outputs, numbered as ``scan_in``, low until the chains are stitched
@@ -565,7 +565,8 @@ request port accepts nothing behind it meanwhile.
 A CFG_WRITE or CFG_READ is performed after every older access has completed and before any
 younger access is accepted, whatever their groups. A write to CTRL therefore applies to exactly
 the loads accepted after it. An unused opcode takes no entry, does not wait for other groups,
-and returns ERROR in its group's order.
+and returns ERROR in its group's order. CFG_READ and ERROR returns are held in eight slots of
+the top until they leave, and the request port accepts nothing while all eight are taken.
 
 8.3 Return port
 ---------------
@@ -596,8 +597,9 @@ has no outstanding read is a fault of the partner, and the block's behaviour is 
 Contention for the SRAM ports inside a slice changes only the timing at the ports, never the
 data or the order. In the store-data SRAM an allocation write always wins, and a drain read
 beats a forward read after losing four times in a row. In the return-data SRAM the top never
-drives a fill and a granted SRAM read to one slice in the same cycle, and the write-back of a
-staged word waits for both.
+drives a fill and a granted SRAM read to one slice in the same cycle. The write-back of a staged
+word waits for both, and while it waits the slice raises ``writeback_pending`` and the top
+grants it no SRAM read, so a stream of grants cannot hold the word back for good.
 
 8.7 Entry reuse and L1 ids
 --------------------------
@@ -761,6 +763,11 @@ comes from a slice flop. The ports are listed in the following table.
      - out
      - 6
      - group of that load
+   * - ``writeback_pending``
+     - out
+     - 1
+     - the staging register holds a word that was not granted in its offer cycle and is not
+       yet written back. The top grants no return SRAM read to this slice while it is high
    * - ``ready_valid``
      - out
      - 1

@@ -66,7 +66,7 @@ the sign-off configuration.
      - ``scan_en`` high, both clocks at 100 MHz
    * - Scan
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - 104 chains at the top (8 of its own, 12 per slice)
+     - 112 chains at the top (16 of its own, 12 per slice)
    * - Layers
      - slice, top
      - M1 to M6 in a slice, M1 to M7 in the top, M8 and M9 for supply only
@@ -564,10 +564,10 @@ macro, and they are estimates.
 10.8 Scan chains
 ----------------
 
-Chains hold at most 1,200 flops. A slice has 12 chains and so holds up to 14,400 flops. The
-top has 8 chains. The 1,088 texture flops fill one chain of their own, which leaves 7 chains
-and 8,400 flops for the top's ``core_clk`` logic. If synthesis gives more flops, the chain
-counts in ``rtl/lsq_pkg.sv`` are raised.
+Chains hold at most 1,200 flops. A slice has 12 chains and so holds up to 14,400 flops, against
+about 10,000 at 48 entries. The top synthesizes to about 18,100 flops, of which 1,088 are the
+texture stages. They fill one chain of their own, and 15 chains hold up to 18,000 flops of the
+top's ``core_clk`` logic, so the top has 16 chains of its own.
 
 11 Clocking
 ===========
@@ -687,8 +687,8 @@ power (section 10.7). The project's own check confirms 3% per rail at 1.25 times
 Every flop is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Chains
 hold at most 1,200 flops, are ordered by placement, never mix ``core_clk`` and ``fab_clk``,
 and never end on the first stage of a synchronizer. Each slice carries its own 12 chains to its
-own scan pins, and the top has 8 chains of its own (section 10.8). Scan chain c of slice s is
-chain 8 + 12 s + c at the top. The scan outputs are tied low until the chains are stitched.
+own scan pins, and the top has 16 chains of its own (section 10.8). Scan chain c of slice s is
+chain 16 + 12 s + c at the top. The scan outputs are tied low until the chains are stitched.
 
 A scan shift simulation runs through every chain, and a four-state simulation checks that no
 control output is unknown after reset.
