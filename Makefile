@@ -53,6 +53,8 @@ lsq_slice_RTL       := $(SLICE_RTL)
 lsq_slice_BOXES     :=
 lsq_top_RTL         := $(TOP_RTL)
 lsq_top_BOXES       := lsq_slice
+lsq_slice_VIEWS     :=
+lsq_top_VIEWS       := $(BUILD)/lsq_slice/lsq_slice.lef $(BUILD)/lsq_slice/lsq_slice_SS.lib
 
 # --------------------------------------------------------------
 # Content stamps
@@ -88,14 +90,14 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	SYNTH_SDC=constraints/$(1)_func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
 	$(RUN_SYNTH) 2>&1 | tee $(BUILD)/$(1)/synth.log
 
-$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl \
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_VIEWS) flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl \
                              $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
 	$$(call stamp,$(call cell_libs,SS) $(DONT_USE))
 
-$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/floorplan.odb flow/$(1)/pdn.tcl flow/$(1)/settings.tcl $(COMMON_TCL) FORCE
+$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/floorplan.odb $($(1)_VIEWS) flow/$(1)/pdn.tcl flow/$(1)/settings.tcl $(COMMON_TCL) FORCE
 	$$(call stamp,$(call cell_libs,SS) $(DONT_USE))
 
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/$(1)/place.tcl flow/$(1)/settings.tcl \
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb $($(1)_VIEWS) flow/$(1)/place.tcl flow/$(1)/settings.tcl \
                          $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
 	$$(call stamp,$(call cell_libs,SS) $(DONT_USE))
 
@@ -107,7 +109,7 @@ $(BUILD)/$(1)/%.odb:
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LIBS="$(call cell_libs,SS)" PNR_DONT_USE="$(DONT_USE)" \
 	$(RUN_PNR) flow/$(1)/$$*.tcl 2>&1 | tee $(BUILD)/$(1)/$$*.log
 
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/common/picture.tcl
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $($(1)_VIEWS) flow/common/picture.tcl
 	LEVEL=$(1) LAYOUT_DEF=$(BUILD)/$(1)/place.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
 	openroad -gui -no_init -no_splash flow/common/picture.tcl 2>&1 | tee $(BUILD)/$(1)/picture.log
 
@@ -137,6 +139,9 @@ $(ABSTRACT_DIR)/lsq_slice.lef: $(ABSTRACT_DIR)/abstract.sum
 	PNR_DONT_USE="$(DONT_USE)" ABSTRACT_SDC=$(ABSTRACT_DIR)/abstract.sdc ABSTRACT_FROM=place \
 	$(RUN_PNR) flow/common/abstract.tcl 2>&1 | tee $(ABSTRACT_DIR)/abstract_$(corner).log;)
 
+$(ABSTRACT_DIR)/lsq_slice_SS.lib $(ABSTRACT_DIR)/lsq_slice_TT.lib $(ABSTRACT_DIR)/lsq_slice_FF.lib: $(ABSTRACT_DIR)/lsq_slice.lef
+	@test -f $@
+
 # --------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------
@@ -150,9 +155,9 @@ place:     $(BUILD)/$(LEVEL)/place.odb $(BUILD)/$(LEVEL)/place.png
 picture:   $(BUILD)/$(LEVEL)/place.png
 abstract:  $(ABSTRACT_DIR)/lsq_slice.lef
 
-# Floorplan and scan targets on the placed slice
-check: $(BUILD)/lsq_slice/place.odb
-	LEVEL=lsq_slice CHECK_DESIGN=$(BUILD)/lsq_slice/place.odb CELL_LIBS="$(call cell_libs,SS)" \
+# Floorplan and scan targets on the placed level
+check: $(BUILD)/$(LEVEL)/place.odb
+	LEVEL=$(LEVEL) CHECK_DESIGN=$(BUILD)/$(LEVEL)/place.odb CELL_LIBS="$(call cell_libs,SS)" \
 	PNR_DONT_USE="$(DONT_USE)" $(RUN_PNR) scripts/check_floorplan.tcl
 
 slice:
@@ -162,7 +167,7 @@ slice:
 TOP_STAGES := synth $(foreach stage,floorplan pdn place,$(if $(wildcard flow/lsq_top/$(stage).tcl),$(stage)))
 
 top:
-	$(MAKE) LEVEL=lsq_top $(TOP_STAGES)
+	$(MAKE) LEVEL=lsq_top $(TOP_STAGES) $(if $(filter place,$(TOP_STAGES)),check)
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -171,13 +176,52 @@ versions:
 # Bump map
 # --------------------------------------------------------------
 
-# The top's die holds four rows of slices (4 x 63.72 um) with two 12 um
-# texture channels, 278.88 um, and is twice as wide: two columns of slices
-# (2 x 249.48 um) beside 58.8 um of spine and channels.
-TOP_DIE    := 557.76 278.88
+# The top's die is derived in flow/lsq_top/floorplan.tcl: two columns of
+# slices beside a 60 um spine and its channels, twice as wide as tall.
+TOP_DIE    := 583.2 291.6
 BUMP_PITCH := 50
 
 .PHONY: bumps
 bumps:
 	tclsh power/make_bumps.tcl $(TOP_DIE) $(BUMP_PITCH) > power/bumps.csv
 include tools/equiv.mk
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+# The bench, its mutants and the locked limits at both levels, the flow
+# at full size as far as it goes, the equivalence of each level's last
+# netlist, the early sign-off of each placed level, and the floorplan and
+# pending-slack checks. Each sign-off run gets its own folder.
+LEVELS       := lsq_slice lsq_top
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-slack model
+
+ci: ci-function ci-flow ci-equiv ci-early ci-slack
+
+ci-function:
+	$(foreach level,$(LEVELS),\
+	signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/ci-$(level)-function;)
+
+ci-flow:
+	$(MAKE) slice
+	$(MAKE) top
+
+ci-equiv: ci-flow
+	$(foreach level,$(LEVELS),$(MAKE) equiv LEVEL=$(level);)
+
+ci-early: ci-flow
+	$(foreach level,$(LEVELS),\
+	signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
+	    --out $(BUILD)/signoff/ci-$(level)-early;)
+
+ci-slack: ci-flow
+	$(foreach level,$(LEVELS),\
+	python3 scripts/check_pending.py $(level) $(BUILD)/$(level)/place_summary_grt.rpt signoff/pending;)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model OUT=$(abspath $(BUILD))/model

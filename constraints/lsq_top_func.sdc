@@ -121,10 +121,29 @@ set_output_delay {*}$fab_outside -min 0 $texture_out
 # on core_clk, since they stand beside it.
 set port_budget 375.0
 
-set scan_in  [get_ports {scan_en scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+# The last of the top's own chains holds the texture stages, so its two
+# ports are timed on fab_clk. The slices' 96 chains follow it.
+set texture_chain [expr {[llength [get_ports {scan_in[*]}]] - 97}]
+set texture_scan_in  [get_ports "scan_in\[$texture_chain\]"]
+set texture_scan_out [get_ports "scan_out\[$texture_chain\]"]
+
+set core_scan_in  {scan_en}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+    if {$chain != $texture_chain} {
+        lappend core_scan_in  "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+set scan_in  [get_ports $core_scan_in]
+set scan_out [get_ports $core_scan_out]
 
 set_input_delay  {*}$core_outside -max $port_budget $scan_in
 set_input_delay  {*}$core_outside -min 0 $scan_in
 set_output_delay {*}$core_outside -max $port_budget $scan_out
 set_output_delay {*}$core_outside -min 0 $scan_out
+
+set_input_delay  {*}$fab_outside -max $port_budget $texture_scan_in
+set_input_delay  {*}$fab_outside -min 0 $texture_scan_in
+set_output_delay {*}$fab_outside -max $port_budget $texture_scan_out
+set_output_delay {*}$fab_outside -min 0 $texture_scan_out

@@ -68,12 +68,34 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 set port_budget 2500.0
 
+# The last of the top's own chains holds the texture stages on fab_clk
+set texture_chain [expr {[llength [get_ports {scan_in[*]}]] - 97}]
+set texture_scan_in  [get_ports "scan_in\[$texture_chain\]"]
+set texture_scan_out [get_ports "scan_out\[$texture_chain\]"]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+    if {$chain != $texture_chain} {
+        lappend core_scan_in  "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
 set core_in  [get_ports {req_valid req_op[*] req_addr[*] req_mask[*] req_data[*] req_group[*]
                          req_tag[*] ret_ready l1_req_ready l1_rsp_valid l1_rsp_id[*]
-                         l1_rsp_data[*] scan_en scan_in[*]}]
+                         l1_rsp_data[*] scan_en}]
 set core_out [get_ports {req_ready ret_valid ret_kind[*] ret_data[*] ret_group[*] ret_tag[*]
                          l1_req_valid l1_req_write l1_req_addr[*] l1_req_mask[*] l1_req_data[*]
-                         l1_req_id[*] l1_rsp_ready scan_out[*]}]
+                         l1_req_id[*] l1_rsp_ready}]
+
+set_input_delay  {*}$core_outside -max $port_budget [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max $port_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+
+set_input_delay  {*}$fab_outside -max $port_budget $texture_scan_in
+set_input_delay  {*}$fab_outside -min 0 $texture_scan_in
+set_output_delay {*}$fab_outside -max $port_budget $texture_scan_out
+set_output_delay {*}$fab_outside -min 0 $texture_scan_out
 
 set_input_delay  {*}$core_outside -max $port_budget $core_in
 set_input_delay  {*}$core_outside -min 0 $core_in

@@ -95,7 +95,26 @@ foreach inst $cells {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
-foreach inst $macros {
+set macro_keepouts $macros
+if {[info exists column_orientations]} {
+    # At the top, the cells are counted over the spine rows, which cross
+    # the middle of the die, and not over the repeater rows.
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set spine_rows {}
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] < $middle && [$rbox xMax] > $middle} {
+            lappend spine_rows $row
+        }
+    }
+    set free_area 0.0
+    foreach row $spine_rows {
+        set rbox [$row getBBox]
+        set free_area [expr {$free_area + [um [$rbox dx]] * [um [$rbox dy]]}]
+    }
+    set macro_keepouts {}
+}
+foreach inst $macro_keepouts {
     set box [$inst getBBox]
     set halo [expr {$macro_halo * 1.0}]
     set x0 [expr {max([um [$box xMin]] - $halo, [um [$core xMin]])}]
@@ -124,7 +143,7 @@ foreach inst $macros {
 # The keep-out is where rows were cut. Each side of an SRAM that faces
 # rows must have them within the halo, plus one row or site of rounding.
 report_check "halo setting" [expr {$macro_halo <= 2.0}] "$macro_halo um (at most 2 um)"
-foreach inst $macros {
+foreach inst $macro_keepouts {
     set box [$inst getBBox]
     set gaps {}
     foreach row [$block getRows] {
@@ -156,29 +175,62 @@ foreach inst $macros {
 # Pins
 # --------------------------------------------------------------
 
-set edge_x [$die xMin]
-set misplaced {}
-set signal_pins 0
-set tracks {}
+proc edge_of {box} {
+    global die
+    if {[$box xMin] == [$die xMin]} { return left }
+    if {[$box xMax] == [$die xMax]} { return right }
+    if {[$box yMin] == [$die yMin]} { return bottom }
+    if {[$box yMax] == [$die yMax]} { return top }
+    return inside
+}
+
+set pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    incr signal_pins
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-            set layer [[$box getTechLayer] getName]
-            if {[$box xMin] != $edge_x || $layer ni $pin_layers} {
-                lappend misplaced [$bterm getName]
+            set edge [edge_of $box]
+            if {$edge in {left right}} {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
             }
-            dict lappend tracks $layer [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend pins [list [$bterm getName] [[$box getTechLayer] getName] $edge $centre]
         }
     }
 }
-report_check "pin edge" [expr {[llength $misplaced] == 0}] \
-    "$signal_pins signal pins, [llength $misplaced] off the $pin_edge edge or off $pin_layers [lrange $misplaced 0 4]"
+
+if {![info exists column_orientations]} {
+    set misplaced {}
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    foreach entry $pins {
+        lassign $entry name layer edge centre
+        if {$edge ne $pin_edge || $layer ni $pin_layers} {
+            lappend misplaced $name
+        }
+    }
+    report_check "pin edge" [expr {[llength $misplaced] == 0}] \
+        "$signal_pins signal pins, [llength $misplaced] off the $pin_edge edge or off $pin_layers [lrange $misplaced 0 4]"
+}
 
 set crowded 0
-dict for {layer centres} $tracks {
-    set pitch [[$tech findLayer $layer] getPitchY]
+set tracks {}
+foreach entry $pins {
+    lassign $entry name layer edge centre
+    dict lappend tracks "$layer $edge" $centre
+}
+dict for {key centres} $tracks {
+    lassign $key layer edge
+    if {$edge in {left right}} {
+        set pitch [[$tech findLayer $layer] getPitchY]
+    } else {
+        set pitch [[$tech findLayer $layer] getPitchX]
+    }
     set centres [lsort -integer $centres]
     for {set i 1} {$i < [llength $centres]} {incr i} {
         if {[lindex $centres $i] - [lindex $centres $i-1] < $pin_spacing_tracks * $pitch} {
@@ -189,14 +241,131 @@ dict for {layer centres} $tracks {
 report_check "pin spacing" [expr {$crowded == 0}] "$crowded pins closer than $pin_spacing_tracks track"
 
 # --------------------------------------------------------------
+# Slices, channels and pin sides of the top
+# --------------------------------------------------------------
+
+if {[info exists column_orientations]} {
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set columns {west {} east {}}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set column [expr {[$box xMax] <= $middle ? "west" : "east"}]
+        dict lappend columns $column [list [$box yMin] $inst]
+        set expected [dict get $column_orientations $column]
+        report_check "column orientation" [expr {[$inst getOrient] eq $expected}] \
+            "[$inst getName] in the $column column is [$inst getOrient] (must be $expected)"
+    }
+
+    # Channels between slices in a column, south to north
+    set channels {}
+    dict for {column entries} $columns {
+        set entries [lsort -integer -index 0 $entries]
+        for {set i 1} {$i < [llength $entries]} {incr i} {
+            set below [[lindex $entries $i-1 1] getBBox]
+            set above [[lindex $entries $i 1] getBBox]
+            set gap [um [expr {[$above yMin] - [$below yMax]}]]
+            dict set channels $column [expr {$i - 1}] [list [$below yMax] [$above yMin]]
+            report_check "channel width" [expr {$gap >= 0 && $gap <= $channel_width_max}] \
+                [format "%s column above row %d: %.3f um (at most %.1f um)" $column [expr {$i - 1}] $gap $channel_width_max]
+        }
+    }
+
+    # Plain channels beside the spine, from each column to the rows
+    set spine_x0 [$die xMax]
+    set spine_x1 [$die xMin]
+    foreach row $spine_rows {
+        set spine_x0 [expr {min($spine_x0, [[$row getBBox] xMin])}]
+        set spine_x1 [expr {max($spine_x1, [[$row getBBox] xMax])}]
+    }
+    set west_edge [$die xMin]
+    set east_edge [$die xMax]
+    foreach entry [dict get $columns west] {
+        set west_edge [expr {max($west_edge, [[[lindex $entry 1] getBBox] xMax])}]
+    }
+    foreach entry [dict get $columns east] {
+        set east_edge [expr {min($east_edge, [[[lindex $entry 1] getBBox] xMin])}]
+    }
+    foreach {side gap} [list west [expr {$spine_x0 - $west_edge}] east [expr {$east_edge - $spine_x1}]] {
+        report_check "channel width" [expr {$gap >= 0 && [um $gap] <= $channel_width_max}] \
+            [format "%s of the spine: %.3f um (at most %.1f um)" $side [um $gap] $channel_width_max]
+    }
+
+    # Each port group on its edge and layers, within the spine and its
+    # channels or within the texture channels
+    foreach {patterns edge span} $pin_sides {
+        set checked 0
+        set misplaced {}
+        foreach entry $pins {
+            lassign $entry name layer pin_side centre
+            set matched 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set matched 1
+                }
+            }
+            if {!$matched} continue
+            incr checked
+            set inside 0
+            if {$span eq "spine"} {
+                set inside [expr {$centre >= $west_edge && $centre <= $east_edge}]
+            } else {
+                set column [expr {$edge eq "left" ? "west" : "east"}]
+                foreach index $texture_channels {
+                    lassign [dict get $channels $column $index] bottom top
+                    if {$centre >= $bottom && $centre <= $top} {
+                        set inside 1
+                    }
+                }
+            }
+            if {$pin_side ne $edge || $layer ni [dict get $edge_layers $edge] || !$inside} {
+                lappend misplaced $name
+            }
+        }
+        report_check "pin side" [expr {$checked > 0 && [llength $misplaced] == 0}] \
+            "$patterns: $checked pins, [llength $misplaced] off the $edge edge, its layers or the [dict get {spine spine texture {texture channels}} $span] [lrange $misplaced 0 4]"
+    }
+
+    # Texture stages where the texture channels cross the spine
+    set texture_net [[$block findBTerm $texture_clock] getNet]
+    set stray {}
+    set texture_count 0
+    foreach pin [$texture_net getITerms] {
+        set inst [$pin getInst]
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        incr texture_count
+        set box [$inst getBBox]
+        set inside [expr {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1}]
+        set crossing 0
+        foreach index $texture_channels {
+            lassign [dict get $channels west $index] bottom top
+            if {[$box yMin] >= $bottom - [ord::microns_to_dbu 0.27] && [$box yMax] <= $top + [ord::microns_to_dbu 0.27]} {
+                set crossing 1
+            }
+        }
+        if {!$inside || !$crossing} {
+            lappend stray [$inst getName]
+        }
+    }
+    report_check "texture stages" [expr {$texture_count > 0 && [llength $stray] == 0}] \
+        "$texture_count $texture_clock flops, [llength $stray] outside the spine's texture crossings [lrange $stray 0 2]"
+}
+
+# --------------------------------------------------------------
 # Routing layers
 # --------------------------------------------------------------
 
 set top_signal [[$tech findLayer $max_routing_layer] getRoutingLevel]
-set top_allowed [[$tech findLayer M6] getRoutingLevel]
-report_check "signal layers" [expr {$top_signal <= $top_allowed}] "$min_routing_layer to $max_routing_layer (at most M6)"
+if {![info exists signal_layer_limit]} {
+    set signal_layer_limit M6
+}
+if {![info exists supply_layer_limit]} {
+    set supply_layer_limit M6
+}
+set top_allowed [[$tech findLayer $signal_layer_limit] getRoutingLevel]
+report_check "signal layers" [expr {$top_signal <= $top_allowed}] "$min_routing_layer to $max_routing_layer (at most $signal_layer_limit)"
 set supply_level [[$tech findLayer $supply_pin_layer] getRoutingLevel]
-report_check "supply layers" [expr {$supply_level <= $top_allowed}] "straps $strap_layers, pins $supply_pin_layer (at most M6)"
+set supply_allowed [[$tech findLayer $supply_layer_limit] getRoutingLevel]
+report_check "supply layers" [expr {$supply_level <= $supply_allowed}] "straps $strap_layers, pins $supply_pin_layer (at most $supply_layer_limit)"
 
 set high_wires 0
 foreach net [$block getNets] {
@@ -238,20 +407,48 @@ foreach inst $cells {
 }
 report_check "clock gates" [expr {$open_gates == 0}] "$open_gates gates with SE off scan_en"
 
+# At the top, the scan ports that reach no slice carry its own chains.
+if {![info exists scan_chains]} {
+    set scan_chains 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set to_slice 0
+        foreach net [nets_of [buffered_nets [$bterm getNet]]] {
+            foreach pin [$net getITerms] {
+                if {[string match BLOCK* [[[$pin getInst] getMaster] getType]]} {
+                    set to_slice 1
+                }
+            }
+        }
+        if {!$to_slice} {
+            incr scan_chains
+        }
+    }
+}
+
 # Each chain is traced from its scan_in pin, SI to QN, to its scan_out pin.
 set chained 0
 set longest 0
 set broken {}
+set mixed {}
+set other_clock_net ""
+if {[info exists texture_clock]} {
+    set other_clock_net [[$block findBTerm $texture_clock] getNet]
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set out [$block findBTerm "scan_out\[$chain\]"]
     set length 0
+    set on_other_clock 0
     while {$net ne "NULL" && [$out getNet] ni [nets_of [buffered_nets $net]]} {
         set next "NULL"
         foreach branch [nets_of [buffered_nets $net]] {
             foreach pin [$branch getITerms] {
                 if {[[$pin getMTerm] getName] eq "SI"} {
                     set next [[[$pin getInst] findITerm QN] getNet]
+                    if {[[[$pin getInst] findITerm CLK] getNet] eq $other_clock_net} {
+                        incr on_other_clock
+                    }
                     incr length
                     break
                 }
@@ -266,9 +463,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     incr chained $length
     set longest [expr {max($longest, $length)}]
+    if {$on_other_clock > 0 && $on_other_clock < $length} {
+        lappend mixed $chain
+    }
 }
 report_check "scan chains" [expr {[llength $broken] == 0 && $chained == [llength $scan_flops] && $longest <= 1200}] \
     "$scan_chains chains hold $chained flops, longest $longest (at most 1200), broken: $broken"
+if {[info exists texture_clock]} {
+    report_check "chain clocks" [expr {[llength $mixed] == 0}] \
+        "chains mixing $texture_clock with other clocks: $mixed"
+}
 
 # --------------------------------------------------------------
 # Verdict

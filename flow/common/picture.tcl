@@ -7,6 +7,16 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
+
+# A level that holds hardened partitions reads their abstracts from the
+# partitions' build folders, beside its own.
+source flow/$::env(LEVEL)/settings.tcl
+if {[info exists hard_blocks]} {
+    set block_root [file dirname [file dirname $::env(LAYOUT_DEF)]]
+    foreach block $hard_blocks {
+        read_lef $block_root/$block/$block.lef
+    }
+}
 read_def $::env(LAYOUT_DEF)
 
 # Cells and SRAMs only: the supply straps and nets would hide them.

@@ -104,13 +104,32 @@ proc remove_dangling_tie {net} {
 # A chain runs east along the upper half of its band and back west along
 # the lower half, so both of its ends lie at the west edge, near the scan
 # pins. Only chains 0 to count-1 of the scan ports are used.
-proc stitch_scan_chains {count} {
+#
+# Options, for a level with more than one clock or its scan pins on
+# another edge:
+#   -flops   the flops to stitch, default every scan flop
+#   -first   scan port of the first chain, default 0
+#   -ends    edge of both chain ends, west (default) or south; with
+#            south the bands are columns and the chains run north and back
+#   -not_last  pattern of instance names that must not end a chain
+proc stitch_scan_chains {count args} {
     set block [ord::get_db_block]
+    set options [dict merge {-flops {} -first 0 -ends west -not_last {}} $args]
 
     set flops {}
-    foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lassign [$inst getLocation] x y
+    set chosen [dict get $options -flops]
+    if {[llength $chosen] == 0} {
+        foreach inst [$block getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend chosen $inst
+            }
+        }
+    }
+    foreach inst $chosen {
+        lassign [$inst getLocation] x y
+        if {[dict get $options -ends] eq "south"} {
+            lappend flops [list $inst $y $x]
+        } else {
             lappend flops [list $inst $x $y]
         }
     }
@@ -126,10 +145,18 @@ proc stitch_scan_chains {count} {
         set upper [lsort -integer -index 1 [lrange $band $half end]]
         set order [concat $upper $lower]
 
-        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        # A synchroniser's first stage may go metastable, so it is moved
+        # one place up the chain instead of driving the scan output.
+        set pattern [dict get $options -not_last]
+        if {$pattern ne "" && [string match $pattern [[lindex $order end 0] getName]]} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        }
+
+        set port [expr {[dict get $options -first] + $chain}]
+        set scan_in [$block findBTerm "scan_in\[$port\]"]
         set previous [$scan_in getNet]
         if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in_net\[$chain\]"]
+            set previous [odb::dbNet_create $block "scan_in_net\[$port\]"]
             $scan_in connect $previous
         }
         foreach entry $order {
@@ -140,13 +167,13 @@ proc stitch_scan_chains {count} {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$port\]"]
         set tied [$scan_out getNet]
         if {$tied ne "NULL"} {
             $scan_out disconnect
             remove_dangling_tie $tied
         }
         $scan_out connect $previous
-        puts "scan: chain $chain holds [llength $order] flops"
+        puts "scan: chain $port holds [llength $order] flops"
     }
 }

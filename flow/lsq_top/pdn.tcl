@@ -1,0 +1,99 @@
+# ==============================================================
+# pdn.tcl
+# Top power grid from the rails to the bumps
+# ==============================================================
+
+source flow/common/kit.tcl
+source flow/lsq_top/settings.tcl
+source flow/common/blocks.tcl
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/floorplan.odb
+
+# --------------------------------------------------------------
+# Bump map
+# --------------------------------------------------------------
+
+# The map is generated for one die size, and a stale one would put the
+# M9 straps beside the bumps, so the script stops on a mismatch.
+set die [[ord::get_db_block] getDieArea]
+set die_size [format "%s x %s" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+
+set bumps {}
+set channel [open $bump_map]
+foreach line [split [read $channel] \n] {
+    if {[regexp {from a die of (\S+ x \S+) um} $line -> map_size] && $map_size ne $die_size} {
+        error "pdn: $bump_map is for a die of $map_size um, not $die_size um"
+    }
+    if {[regexp {^bump_} $line]} {
+        lappend bumps [split $line ,]
+    }
+}
+close $channel
+
+set bump_columns [lsort -real -unique [lmap bump $bumps {lindex $bump 2}]]
+set bump_pitch   [format %.3f [expr {[lindex $bump_columns 1] - [lindex $bump_columns 0]}]]
+puts "pdn: [llength $bumps] bumps in [llength $bump_columns] columns at $bump_pitch um"
+
+# --------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------
+# Top grid
+# --------------------------------------------------------------
+
+# Rails in the spine rise to sparse M7 straps through stacked vias, so
+# most of the spine's M3, M5 and M7 tracks stay free for the vertical
+# buses. M8 and M9 carry supply only. Under every bump column runs one
+# M9 strap of each net, so each bump of the checkerboard lands on its own.
+set m9_width   1.6
+set m9_spacing 1.6
+set m9_offset  [expr {[lindex $bump_columns 0] - $m9_spacing / 2 - $m9_width}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.32 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
+    -offset $m9_offset -starts_with POWER
+
+# V8 cuts at the default pitch break the layout rules of the GDS merge.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# --------------------------------------------------------------
+# Slice grid
+# --------------------------------------------------------------
+
+# Dense M7 straps over each slice land on its M6 supply pins. V6 cuts
+# at the default pitch stand 34 nm apart, closer than the rules allow.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $hard_blocks \
+    -halo [lrepeat 4 $macro_halo]
+
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
+
+pdngen
+
+# --------------------------------------------------------------
+# Results
+# --------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db  $build_dir/pdn.odb
+write_def $build_dir/pdn.def

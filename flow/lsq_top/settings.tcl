@@ -1,0 +1,74 @@
+# ==============================================================
+# settings.tcl
+# Top level settings by flow stage
+# ==============================================================
+
+set design               lsq_top
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+
+# Outline. See the derivation in floorplan.tcl.
+set die_width            583.2
+set die_height           291.6
+set core_margin          0.27
+set target_utilization   0.60
+set utilization_band     0.05
+
+# Slices: two columns of four against the spine
+set hard_blocks          {lsq_slice}
+set slice_rows           4
+set column_orientations  {west MY east R0}
+set slice_grid_x         0.054
+set slice_grid_y         0.192
+set macro_orientations   {R0 MY}
+set macro_halo           1.0
+
+# Channels: texture channels above slice rows 0 and 2, plain
+# channels above row 1 and beside the spine, repeater rows in the
+# texture channels
+set channel_width_max    12.0
+set texture_channels     {0 2}
+set texture_fence_width  30.0
+set repeater_width       21.6
+
+# Pins by port name and edge, on the layers of their edge
+set pin_sides {
+    {req_* ret_*}                            bottom spine
+    {core_clk fab_clk core_rst_n scan_*}     bottom spine
+    {l1_req_* l1_rsp_*}                      top    spine
+    {tex_in*}                                left   texture
+    {tex_out*}                               right  texture
+}
+set edge_layers          {bottom {M5 M7} top {M5 M7} left {M4 M6} right {M4 M6}}
+set pin_spacing_tracks   1
+
+# Taps
+set tap_cell             TAPCELL_ASAP7_75t_L
+set tap_distance         25.0
+
+# --------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------
+
+set strap_layers         {M1 M2 M7 M8 M9}
+set supply_pin_layer     M9
+set supply_layer_limit   M9
+set bump_map             power/bumps.csv
+
+# --------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------
+
+set place_density        0.70
+set texture_clock        fab_clk
+set texture_scan_chains  1
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+set min_routing_layer    M2
+set max_routing_layer    M7
+set signal_layer_limit   M7
