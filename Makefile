@@ -53,6 +53,8 @@ lsq_slice_RTL       := $(SLICE_RTL)
 lsq_slice_BOXES     :=
 lsq_top_RTL         := $(TOP_RTL)
 lsq_top_BOXES       := lsq_slice
+# A level's views of its hardened blocks serve synthesis as well as layout,
+# so the paths into and out of the slices are timed from the start.
 lsq_slice_VIEWS     :=
 lsq_top_VIEWS       := $(BUILD)/lsq_slice/lsq_slice.lef $(BUILD)/lsq_slice/lsq_slice_SS.lib
 
@@ -78,14 +80,14 @@ FORCE:
 
 define level_stages
 
-$(BUILD)/$(1)/synth.sum: $($(1)_RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(BUILD)/$(1)/synth.sum: $($(1)_RTL) $($(1)_VIEWS) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$$(call stamp,$(call cell_libs,SS) $(MACRO_LIB) $(DONT_USE) $($(1)_BOXES) $(THREADS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
 	SYNTH_RTL="$($(1)_RTL)" SYNTH_BLACKBOXES="$($(1)_BOXES)" \
-	SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_MACRO_LIBS="$(MACRO_LIB)" \
-	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
+	SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_MACRO_LIBS="$(MACRO_LIB) $(filter %.lib,$($(1)_VIEWS))" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(filter %.lef,$($(1)_VIEWS))" \
 	SYNTH_DONT_USE="$(DONT_USE) SDF*" SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_L \
 	SYNTH_SDC=constraints/$(1)_func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
 	$(RUN_SYNTH) 2>&1 | tee $(BUILD)/$(1)/synth.log

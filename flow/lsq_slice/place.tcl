@@ -8,6 +8,34 @@ source flow/common/scan.tcl
 source flow/lsq_slice/settings.tcl
 set build_dir $::env(BUILD_DIR)
 
+# Port cells: the buffer or inverter alone on a port's net
+proc port_cells {} {
+    set cells {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] != 1} continue
+        set inst [[lindex $pins 0] getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend cells [list $inst $bterm]
+        }
+    }
+    return $cells
+}
+
+# Each port cell goes onto its pin, and detailed placement takes it to
+# the nearest free site.
+proc move_port_cells {} {
+    set cells [port_cells]
+    foreach entry $cells {
+        lassign $entry inst bterm
+        set pin_box [$bterm getBBox]
+        $inst setLocation [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+    puts "place: [llength $cells] port cells moved onto their pins"
+}
+
 read_db $build_dir/pdn.odb
 read_sdc constraints/${design}_func.sdc
 
@@ -28,6 +56,24 @@ global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains $scan_chains
 
 # --------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------
+
+# Each port gets a buffer of its own at its pin, so the abstract gives the
+# top one small load or one driver at the spine edge. An input that global
+# placement has already buffered keeps that buffer, which is moved onto the
+# pin. buffer_ports passes over scan_en, which is under case analysis.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+insert_buffer -net [$scan_enable getName] -buffer_cell $port_buffer \
+    -buffer_name scan_en_buffer -net_name scan_en_buffered
+
+move_port_cells
+
+# --------------------------------------------------------------
 # Repair and legal placement
 # --------------------------------------------------------------
 
@@ -35,7 +81,15 @@ stitch_scan_chains $scan_chains
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Setup repair rebuilds some port buffers away from the edge, and the
+# wire length pass would draw them back toward their loads, so they are
+# held at the edge once legal.
+move_port_cells
 detailed_placement
+foreach entry [port_cells] {
+    [lindex $entry 0] setPlacementStatus FIRM
+}
 improve_placement
 check_placement -verbose
 global_connect

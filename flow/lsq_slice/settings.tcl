@@ -43,6 +43,7 @@ set supply_pin_layer   M6
 
 set place_density      0.70
 set scan_chains        12
+set port_buffer        BUFx2_ASAP7_75t_L
 
 # --------------------------------------------------------------
 # Routing
