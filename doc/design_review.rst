@@ -106,7 +106,7 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - first top trial run (global-route overflow and pin placement)
    * - R11
      - Loads that all miss at an L1 latency of 8N hold an entry for about 8N + 12 cycles, so
-       384 entries carry at most 384 / 396 = 97% of a load stream at N = 48, and less with
+       296 entries carry at most 296 / 308 = 96% of a load stream at N = 37, and less with
        random hashing. The forwarding workload hides this.
      - serious
      - None, because the entries set both the capacity and the latency covered. The bound is

@@ -463,9 +463,9 @@ table.
    * - 0x00
      - ID
      - RO
-     - 0x4C53_0830
+     - 0x4C53_0825
      - bits 31:24 0x4C, bits 23:16 0x53, bits 15:8 slices (8), bits 7:0 entries per slice
-       (0x30 for 48)
+       (0x25 for 37)
    * - 0x04
      - CTRL
      - RW

@@ -341,15 +341,50 @@ specification, section 7.
 ----------------------
 
 The entries per slice, N, set both the capacity and the memory latency that the block can
-cover. N is 48 as planned. It may be set from 24 to 64 after the first synthesis, so that the
-slice comes nearest 33,000 placed instances (the top is estimated at 34,000). The upper bound
+cover. The plan started at 48, and the range from 24 to 64 was open until the first synthesis,
+so that the slice comes nearest 33,000 placed instances (the top is estimated at 34,000). N is
+set to 37. The placed slice at 48 entries held 1.196 instances per synthesized cell, and trial
+synthesis gave the counts in the following table. The upper bound
 is also a hard one, because the SRAMs have 64 words and the entry field has 6 bits. The sign-
 off ceilings are 66,000 synthesized cells for the slice and 68,000 for the top. If the first
 synthesis exceeds what one level can be signed off with on the sign-off machine (about 110,000
 cells), N may go below 24. Nothing is added to reach a size.
 
-Each entry holds 96 bits of fields plus its state and two rows of N bits, that is 192 bits
-plus state at N = 48. The entry array alone therefore holds at least 9,216 flops, and the age
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - N
+     - Synthesized cells
+     - Placed instances
+     - From 33,000
+   * - 32
+     - 23,300
+     - 27,900 (estimate)
+     - -5,100
+   * - 36
+     - 26,923
+     - 32,200 (estimate)
+     - -800
+   * - 37
+     - 28,056
+     - 33,555 (estimate)
+     - +555
+   * - 38
+     - 28,958
+     - 34,600 (estimate)
+     - +1,600
+   * - 40
+     - 31,152
+     - 37,300 (estimate)
+     - +4,300
+   * - 48
+     - 38,359
+     - 46,031
+     - +13,031
+
+Each entry holds 96 bits of fields plus its state and two rows of N bits, that is 170 bits
+plus state at N = 37. The entry array alone therefore holds at least 6,290 flops, and the age
 and dependency matrices grow with the square of N.
 
 10.2 Widths
@@ -413,10 +448,10 @@ shows.
      - 192
      - 192
      - 192 / 204 = 94.1%
-   * - 48
-     - 384
-     - 384
-     - 384 / 396 = 97.0%
+   * - 37
+     - 296
+     - 296
+     - 296 / 308 = 96.1%
    * - 64
      - 512
      - 512
@@ -565,7 +600,7 @@ macro, and they are estimates.
 ----------------
 
 Chains hold at most 1,200 flops. A slice has 12 chains and so holds up to 14,400 flops, against
-about 10,000 at 48 entries. The top synthesizes to about 18,100 flops, of which 1,088 are the
+about 7,400 at 37 entries. The top synthesizes to about 18,100 flops, of which 1,088 are the
 texture stages. They fill one chain of their own, and 15 chains hold up to 18,000 flops of the
 top's ``core_clk`` logic, so the top has 16 chains of its own.
 

@@ -6,7 +6,7 @@
 package lsq_pkg;
 
   // Sizes
-  localparam int ENTRIES           = 48;
+  localparam int ENTRIES           = 37;
   localparam int ENTRY_BITS        = 6;
   localparam int SLICES            = 8;
   localparam int SLICE_BITS        = 3;

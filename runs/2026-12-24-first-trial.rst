@@ -90,10 +90,15 @@ Entries  Synthesized   Placed, estimated
 =======  ============  ======================
 32       23,300        27,900
 36       26,923        32,200
+37       28,056        33,555
+38       28,958        34,600
 40       31,152        37,300
 48       38,359        46,031 (placed)
 =======  ============  ======================
 
-About 36 entries come nearest the estimate of 33,000 placed instances. The entry count is still
-48, because the change also moves the L1 latency of the throughput runs to 288 cycles and the
-outline of both levels, and needs its own run.
+The counts at 37 and 38 entries were synthesized later from the same RTL. At 37 entries the
+estimate lies 555 instances above 33,000 and at 36 entries 800 below, so the entry count is set
+to 37. The bench then passed every run (bench-2): 100% accepted in the forwarding workload, 11
+cycles of forwarding latency, 90.2% for one group, and 72.6% for all-miss loads at an L1
+latency of 8N = 296 cycles, against 75.9% at 48 entries and 384 cycles. The layout runs above
+were made at 48 entries.

@@ -24,6 +24,7 @@ mutants-1       both       RTL mutants            n/a              n/a          
                                                                                                       27/30, 15/20
 equiv-1         both       equivalence            n/a              n/a          n/a       n/a         slice placed and top
                                                                                                       synthesized netlists pass
+bench-2         both       RTL bench, 11 runs     n/a              n/a          n/a       n/a         37 entries, all pass
 ==============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 The record of these runs is ``2026-12-24-first-trial.rst``.
