@@ -105,8 +105,8 @@ the layout run that shows the case. The run records in ``runs/`` give the result
        each slice row, and south and north pins use M5 and M7.
      - first top trial run (global-route overflow and pin placement)
    * - R11
-     - Loads that all miss at an L1 latency of 8N hold an entry for about 8N + 12 cycles, so
-       296 entries carry at most 296 / 308 = 96% of a load stream at N = 37, and less with
+     - Loads that all miss at an L1 latency of 8N hold an entry for about 8N + 14 cycles, so
+       296 entries carry at most 296 / 310 = 95% of a load stream at N = 37, and less with
        random hashing. The forwarding workload hides this.
      - serious
      - None, because the entries set both the capacity and the latency covered. The bound is

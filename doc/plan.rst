@@ -186,14 +186,22 @@ Each entry holds valid, kind, sector address (35 bits), mask (32), group (6), ta
 forward source (6), forward read count (6), an age row of N bits and a dependency row of N
 bits. At allocation of entry k, row k of the age matrix is set from the valid vector and column
 k is cleared in every row. The allocation is registered at the end of the compare cycle, so the
-access in the next cycle already finds it in the array and no bypass is needed.
+access in the next cycle already finds it in the array and no bypass is needed. The input
+register also holds the entry number decoded to one-hot, which drives the age matrix and the
+entry array in the compare cycle.
 
 The dependency row of a new entry holds the entries it must wait for. For a load these are the
 overlapping undrained stores and the fences of its group. For a store they are the overlapping
 loads that have neither sent their read nor received forwarded data, the overlapping undrained
-stores and the fences of its group. A fence has none. Column j is cleared when entry j sends its
-read, lands its forward copy, drains, is released or is freed. A load that forwards ignores its
-row.
+stores and the fences of its group. A fence has none. The new row is registered at the end of
+the compare cycle in two parts and written into the matrix as their AND in the select cycle, so
+the compare result reaches one register bit per entry instead of all N rows. The first part
+marks the overlapping entries and every fence, and only it waits for the address compare. The
+second holds the conditions on state and group, which are known early in the cycle. Column j is
+cleared when entry j sends its read, lands its forward copy or drains, and one cycle after a
+fence in entry j is released. A load or store is never entered into a new row once it has sent
+its request or landed its copy, so freeing an entry needs no clear of its own. The empty flag of
+a row stays low for the two cycles after its allocation. A load that forwards ignores its row.
 
 In the compare cycle every valid entry is checked for overlap with the new access and, for a
 load, for covering its mask. Drained stores are left out. In the select cycle the youngest
@@ -201,8 +209,33 @@ overlapping store is chosen from the age matrix. If it covers the load and forwa
 enabled, its forward read count is raised and the load forwards. Otherwise the load waits on
 its row and then misses.
 
-Pending fences are checked one per cycle in rotation. A fence is done when no older valid
-entry has its group (any group for a BARRIER), and the slice then reports it once to the top.
+Pending fences are picked one per cycle in rotation, and each pick is checked over the next
+two cycles. The first registers the fence's age row, masked with the valid bits, and its group.
+The second compares that group with every entry. A fence is done when no older valid entry has
+its group (any group for a BARRIER), and the slice then reports it once to the top.
+
+The miss, drain and forward backlog schedulers each pick one waiting entry in rotation into a
+candidate register, which is taken in a later cycle, so the request register and the store SRAM
+address are fed from registers. A candidate stays eligible until it is taken, because a row never
+gains a bit and a waiting forward leaves its state only when taken. The following table gives
+the earliest register loads for an uncontended access, with edges counted as in section 5.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Access
+     - Candidate register loaded
+     - Request register loaded
+   * - LOAD that misses
+     - E7
+     - E8
+   * - STORE drain
+     - E7
+     - E9, after the store SRAM read at E8
+
+A fence release frees its entry at once and clears its column one cycle later. A drain
+acceptance from the top frees its store one cycle after it arrives.
 
 5.3 Forwarding latency budget
 -----------------------------
@@ -432,8 +465,8 @@ The widths in the following table are fixed in ``rtl/lsq_pkg.sv``.
 
 In the forwarding workload an entry is held only through the pipeline and, for a store, until
 its drain is accepted, which is far shorter than the L1 latency. Loads that all miss hold their
-entry for the L1 latency of 8N cycles plus about 12 pipeline cycles. The 8N entries of the
-block can then carry at most 8N / (8N + 12) of one access per cycle, as the following table
+entry for the L1 latency of 8N cycles plus about 14 pipeline cycles. The 8N entries of the
+block can then carry at most 8N / (8N + 14) of one access per cycle, as the following table
 shows.
 
 .. list-table::
@@ -447,15 +480,15 @@ shows.
    * - 24
      - 192
      - 192
-     - 192 / 204 = 94.1%
+     - 192 / 206 = 93.2%
    * - 37
      - 296
      - 296
-     - 296 / 308 = 96.1%
+     - 296 / 310 = 95.5%
    * - 64
      - 512
      - 512
-     - 512 / 524 = 97.7%
+     - 512 / 526 = 97.3%
 
 Random hashing lowers the figure further, because one slice fills while others still have free
 entries and the ingress stalls on the first access that has none. The bench measures the

@@ -81,17 +81,6 @@ module lsq_slice
     slice_rst_n <= rst_n;
   end
 
-  // Write-back pending
-  // The top stops return SRAM grants to this slice while a staged word
-  // waits for its write-back, which would otherwise starve behind grants.
-  always_ff @(posedge clk) begin
-    if (!slice_rst_n) begin
-      writeback_pending <= 1'b0;
-    end else begin
-      writeback_pending <= writeback_request && !writeback_go;
-    end
-  end
-
   // Chains are stitched after placement
   // verilator lint_off UNUSEDSIGNAL
   logic [SLICE_SCAN_CHAINS-1:0] scan_unused;
@@ -105,6 +94,7 @@ module lsq_slice
   // ==========================================================================
 
   logic                   in_valid;
+  logic [ENTRIES-1:0]     alloc_hit;
   logic [2:0]             in_op;
   logic [ENTRY_BITS-1:0]  in_entry;
   logic [SECTOR_BITS-1:0] in_addr;
@@ -126,6 +116,7 @@ module lsq_slice
     .disp_group (disp_group),
     .disp_tag   (disp_tag),
     .in_valid   (in_valid),
+    .in_hit     (alloc_hit),
     .in_op      (in_op),
     .in_entry   (in_entry),
     .in_addr    (in_addr),
@@ -156,7 +147,6 @@ module lsq_slice
   logic [ENTRIES-1:0][TAG_BITS-1:0]     entry_tag;
   logic [ENTRIES-1:0][ENTRY_BITS-1:0]   fwd_source;
   logic [ENTRIES-1:0][ENTRIES-1:0]      age_row;
-  logic [ENTRIES-1:0]                   alloc_hit;
   logic [ENTRIES-1:0]                   row_empty;
 
   logic                                 resolve_valid;
@@ -181,6 +171,17 @@ module lsq_slice
   logic [ENTRY_BITS-1:0]                stage_entry;
   logic [GROUP_BITS-1:0]                stage_group;
 
+  // Write-back pending
+  // The top stops return SRAM grants to this slice while a staged word
+  // waits for its write-back, which would otherwise starve behind grants.
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n) begin
+      writeback_pending <= 1'b0;
+    end else begin
+      writeback_pending <= writeback_request && !writeback_go;
+    end
+  end
+
   logic [ENTRIES-1:0]                   miss_take;
   logic [ENTRIES-1:0]                   drain_take;
   logic                                 drain_try;
@@ -199,7 +200,7 @@ module lsq_slice
     .rst_n                (slice_rst_n),
     .scan_en              (scan_en),
     .alloc_valid          (in_valid),
-    .alloc_entry          (in_entry),
+    .alloc_hit            (alloc_hit),
     .alloc_op             (in_op),
     .alloc_addr           (in_addr),
     .alloc_mask           (in_mask),
@@ -251,12 +252,6 @@ module lsq_slice
     .fwd_source           (fwd_source)
   );
 
-  lsq_slice_decode u_alloc_decode (
-    .enable (in_valid),
-    .index  (in_entry),
-    .onehot (alloc_hit)
-  );
-
   lsq_slice_age u_age (
     .clk       (clk),
     .rst_n     (slice_rst_n),
@@ -271,7 +266,8 @@ module lsq_slice
 
   logic [ENTRIES-1:0] store_match;
   logic [ENTRIES-1:0] covering;
-  logic [ENTRIES-1:0] dep_row;
+  logic [ENTRIES-1:0] dep_candidate;
+  logic [ENTRIES-1:0] dep_qualify;
 
   lsq_slice_match u_match (
     .in_valid        (in_valid),
@@ -287,15 +283,17 @@ module lsq_slice
     .fence_any       (fence_any),
     .store_match     (store_match),
     .covering        (covering),
-    .dep_row         (dep_row)
+    .dep_candidate   (dep_candidate),
+    .dep_qualify     (dep_qualify)
   );
 
   lsq_slice_dep u_dep (
-    .clk          (clk),
-    .alloc_hit    (alloc_hit),
-    .alloc_row    (dep_row),
-    .column_clear (column_clear),
-    .row_empty    (row_empty)
+    .clk             (clk),
+    .alloc_hit       (alloc_hit),
+    .alloc_candidate (dep_candidate),
+    .alloc_qualify   (dep_qualify),
+    .column_clear    (column_clear),
+    .row_empty       (row_empty)
   );
 
   lsq_slice_select u_select (

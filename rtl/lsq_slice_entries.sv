@@ -12,7 +12,7 @@ module lsq_slice_entries
 
   // Allocation
   input  logic                                    alloc_valid,
-  input  logic [ENTRY_BITS-1:0]                   alloc_entry,
+  input  logic [ENTRIES-1:0]                      alloc_hit,
   input  logic [2:0]                              alloc_op,
   input  logic [SECTOR_BITS-1:0]                  alloc_addr,
   input  logic [MASK_BITS-1:0]                    alloc_mask,
@@ -102,7 +102,6 @@ module lsq_slice_entries
   // Event decode
   // ==========================================================================
 
-  logic [ENTRIES-1:0] alloc_hit;
   logic [ENTRIES-1:0] resolve_hit;
   logic [ENTRIES-1:0] land_source_hit;
   logic [ENTRIES-1:0] land_hit;
@@ -112,13 +111,8 @@ module lsq_slice_entries
   logic [ENTRIES-1:0] fill_hit;
   logic [ENTRIES-1:0] grant_hit;
   logic [ENTRIES-1:0] release_hit;
+  logic [ENTRIES-1:0] release_clear;
   logic [ENTRIES-1:0] count_up;
-
-  lsq_slice_decode u_alloc_decode (
-    .enable (alloc_valid),
-    .index  (alloc_entry),
-    .onehot (alloc_hit)
-  );
 
   lsq_slice_decode u_resolve_decode (
     .enable (resolve_valid),
@@ -150,9 +144,26 @@ module lsq_slice_entries
     .onehot (fire_hit)
   );
 
+  // A drain acceptance takes effect one cycle late. It only frees the
+  // store, and the register keeps the port decode out of the state enables.
+  logic                  dack_last;
+  logic [ENTRY_BITS-1:0] dack_last_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dack_last <= 1'b0;
+    end else begin
+      dack_last <= dack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dack_last_entry <= dack_entry;
+  end
+
   lsq_slice_decode u_dack_decode (
-    .enable (dack_valid),
-    .index  (dack_entry),
+    .enable (dack_last),
+    .index  (dack_last_entry),
     .onehot (dack_hit)
   );
 
@@ -172,6 +183,28 @@ module lsq_slice_entries
     .enable (release_valid),
     .index  (release_entry),
     .onehot (release_hit)
+  );
+
+  // Released fences clear their columns one cycle late
+  logic                  release_last;
+  logic [ENTRY_BITS-1:0] release_last_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_last <= 1'b0;
+    end else begin
+      release_last <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_last_entry <= release_entry;
+  end
+
+  lsq_slice_decode u_release_clear_decode (
+    .enable (release_last),
+    .index  (release_last_entry),
+    .onehot (release_clear)
   );
 
   assign count_up = (resolve_valid && resolve_forward) ? resolve_source : '0;
@@ -274,10 +307,14 @@ module lsq_slice_entries
   // Valid bits and freeing
   // ==========================================================================
 
-  // Grants only name loads and releases only name fences
+  // Grants only name loads and releases only name fences. A load or store
+  // is never set in a row again once it has sent its request or landed its
+  // copy, so only a fence needs its column cleared when it leaves. That
+  // clear comes from a register, which keeps the release decode out of the
+  // dependency matrix, and an entry is never reused within two cycles.
   assign free_now     = valid & (grant_hit | release_hit | store_free);
   assign live         = valid & ~free_now;
-  assign column_clear = fire_hit | land_hit | free_now;
+  assign column_clear = fire_hit | land_hit | release_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +347,7 @@ module lsq_slice_entries
   a_fill_sent: assert property (@(posedge clk) disable iff (!rst_n)
     fill_valid |-> ((fill_hit & load_sent) != '0));
   a_dack_drained: assert property (@(posedge clk) disable iff (!rst_n)
-    dack_valid |-> ((dack_hit & store_drained) != '0));
+    dack_last |-> ((dack_hit & store_drained) != '0));
   a_release_done: assert property (@(posedge clk) disable iff (!rst_n)
     release_valid |-> ((release_hit & fence_reported) != '0));
   a_take_onehot: assert property (@(posedge clk) disable iff (!rst_n)

@@ -55,16 +55,17 @@ module lsq_slice_fence
   end
 
   // ==========================================================================
-  // Check of the picked fence
+  // Older entries and group of the picked fence
   // ==========================================================================
 
   logic [ENTRIES-1:0]    older;
   logic [GROUP_BITS-1:0] fence_group;
-  logic                  is_barrier;
-  logic                  still_pending;
-  logic [ENTRIES-1:0]    same_group;
-  logic [ENTRIES-1:0]    blocking;
-  logic                  done;
+  logic                  older_valid;
+  logic [ENTRIES-1:0]    older_q;
+  logic [GROUP_BITS-1:0] group_q;
+  logic                  barrier_q;
+  logic [ENTRIES-1:0]    select_q;
+  logic [ENTRY_BITS-1:0] index_q;
 
   always_comb begin
     older       = '0;
@@ -75,18 +76,44 @@ module lsq_slice_fence
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_valid <= 1'b0;
+    end else begin
+      older_valid <= check_valid;
+    end
+  end
+
+  // The row is masked with the valid bits here too, because an entry
+  // allocated in this cycle still shows the stale bit of its column.
+  always_ff @(posedge clk) begin
+    older_q   <= older & valid;
+    group_q   <= fence_group;
+    barrier_q <= (check_select & barrier) != '0;
+    select_q  <= check_select;
+    index_q   <= check_index;
+  end
+
+  // ==========================================================================
+  // Completion
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] same_group;
+  logic               still_pending;
+  logic [ENTRIES-1:0] blocking;
+  logic               done;
+
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
-      same_group[j] = entry_group[j] == fence_group;
+      same_group[j] = entry_group[j] == group_q;
     end
   end
 
   // The fence may have been reported in the previous cycle
-  assign is_barrier    = (check_select & barrier) != '0;
-  assign still_pending = (check_select & fence_pending) != '0;
-  assign blocking      = older & valid & (is_barrier ? '1 : same_group);
-  assign done          = check_valid && still_pending && (blocking == '0);
-  assign fence_done    = done ? check_select : '0;
+  assign still_pending = (select_q & fence_pending) != '0;
+  assign blocking      = older_q & valid & (barrier_q ? '1 : same_group);
+  assign done          = older_valid && still_pending && (blocking == '0);
+  assign fence_done    = done ? select_q : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,7 +125,7 @@ module lsq_slice_fence
 
   always_ff @(posedge clk) begin
     if (done) begin
-      fdone_entry <= check_index;
+      fdone_entry <= index_q;
     end
   end
 

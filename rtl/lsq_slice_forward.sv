@@ -61,43 +61,66 @@ module lsq_slice_forward
   logic                  backlog_any;
   logic [ENTRIES-1:0]    backlog_grant;
   logic [ENTRY_BITS-1:0] backlog_index;
+  logic                  backlog_load;
+  logic                  backlog_held;
+  logic [ENTRIES-1:0]    backlog_next;
+  logic [ENTRY_BITS-1:0] backlog_next_index;
   logic                  backlog_go;
   logic [ENTRY_BITS-1:0] backlog_source;
   logic [GROUP_BITS-1:0] backlog_group;
 
+  // A waiting forward is picked into a candidate register one cycle before
+  // it moves on. It stays in its waiting state until then.
   lsq_slice_pick u_backlog_pick (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (backlog),
-    .advance (backlog_go),
+    .request (backlog & ~backlog_next),
+    .advance (backlog_load),
     .any     (backlog_any),
     .grant   (backlog_grant),
     .index   (backlog_index)
   );
 
+  assign backlog_load = !backlog_held || backlog_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog_held <= 1'b0;
+    end else if (backlog_load) begin
+      backlog_held <= backlog_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (backlog_load) begin
+      backlog_next       <= backlog_grant;
+      backlog_next_index <= backlog_index;
+    end
+  end
+
   always_comb begin
     backlog_source = '0;
     backlog_group  = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      backlog_source = backlog_source | (backlog_grant[i] ? fwd_source[i] : '0);
-      backlog_group  = backlog_group | (backlog_grant[i] ? entry_group[i] : '0);
+      backlog_source = backlog_source | (backlog_next[i] ? fwd_source[i] : '0);
+      backlog_group  = backlog_group | (backlog_next[i] ? entry_group[i] : '0);
     end
   end
 
-  // Waiting forwards go first, a fresh one joins them when it cannot go.
-  // The register refills only when empty, which keeps the grant inputs out
-  // of the entry state logic; the staging register allows one read in three
-  // cycles anyway.
+  // The candidate goes first, and a fresh forward joins the waiting ones
+  // when it cannot go. The register refills only when empty, which keeps
+  // the grant inputs out of the entry state logic; the staging register
+  // allows one read in three cycles anyway.
   assign next_free      = !next_valid;
-  assign backlog_go     = next_free && backlog_any;
-  assign resolve_direct = next_free && !backlog_any;
-  assign backlog_take   = backlog_go ? backlog_grant : '0;
+  assign backlog_go     = next_free && backlog_held;
+  assign resolve_direct = next_free && !backlog_held;
+  assign backlog_take   = backlog_go ? backlog_next : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
     end else if (next_free) begin
-      next_valid <= backlog_any || (resolve_valid && resolve_forward);
+      next_valid <= backlog_held || (resolve_valid && resolve_forward);
     end else if (fwd_issue) begin
       next_valid <= 1'b0;
     end
@@ -105,7 +128,7 @@ module lsq_slice_forward
 
   always_ff @(posedge clk) begin
     if (backlog_go) begin
-      next_load   <= backlog_index;
+      next_load   <= backlog_next_index;
       next_source <= backlog_source;
       next_group  <= backlog_group;
     end else if (resolve_direct) begin

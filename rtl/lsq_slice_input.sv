@@ -20,6 +20,7 @@ module lsq_slice_input
   input  logic [TAG_BITS-1:0]    disp_tag,
 
   output logic                   in_valid,
+  output logic [ENTRIES-1:0]     in_hit,
   output logic [2:0]             in_op,
   output logic [ENTRY_BITS-1:0]  in_entry,
   output logic [SECTOR_BITS-1:0] in_addr,
@@ -29,14 +30,25 @@ module lsq_slice_input
   output logic [TAG_BITS-1:0]    in_tag
 );
 
-  logic gated_clk;
+  logic               gated_clk;
+  logic [ENTRIES-1:0] disp_hit;
 
-  // Valid
+  // Valid and entry one-hot
+  // The entry is also registered decoded, because its one-hot drives the
+  // age matrix and every entry in the allocation cycle.
+  lsq_slice_decode u_entry_decode (
+    .enable (disp_valid),
+    .index  (disp_entry),
+    .onehot (disp_hit)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      in_hit   <= '0;
     end else begin
       in_valid <= disp_valid;
+      in_hit   <= disp_hit;
     end
   end
 

@@ -21,7 +21,8 @@ module lsq_slice_match
 
   output logic [ENTRIES-1:0]                      store_match,
   output logic [ENTRIES-1:0]                      covering,
-  output logic [ENTRIES-1:0]                      dep_row
+  output logic [ENTRIES-1:0]                      dep_candidate,
+  output logic [ENTRIES-1:0]                      dep_qualify
 );
 
   logic [ENTRIES-1:0] overlap;
@@ -43,16 +44,22 @@ module lsq_slice_match
   assign fence_hit   = fence_any & same_group;
 
   // Dependency row of the new entry
+  // The row is the AND of two halves, which the matrix joins one cycle
+  // later. Only the candidate half waits for the address compare. A fence
+  // entry is a candidate whatever its address, and its qualifier is the
+  // group match, while a load or store entry is qualified by its state.
   assign is_load  = in_valid && (in_op == OP_LOAD);
   assign is_store = in_valid && (in_op == OP_STORE);
 
+  assign dep_candidate = overlap | fence_any;
+
   always_comb begin
-    dep_row = '0;
+    dep_qualify = '0;
     if (is_load) begin
-      dep_row = store_match | fence_hit;
+      dep_qualify = store_undrained | fence_hit;
     end
     if (is_store) begin
-      dep_row = (overlap & (store_undrained | load_pending)) | fence_hit;
+      dep_qualify = store_undrained | load_pending | fence_hit;
     end
   end
 

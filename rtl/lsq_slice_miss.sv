@@ -39,11 +39,22 @@ module lsq_slice_miss
   // Picks
   // ==========================================================================
 
+  // Each pick loads a candidate register one cycle ahead of its take, so
+  // the request register and the store SRAM see registered choices. A
+  // candidate stays ready until it is taken, since a row never gains a bit.
   logic                  miss_any;
   logic [ENTRIES-1:0]    miss_grant;
   logic [ENTRY_BITS-1:0] miss_index;
+  logic                  miss_load;
+  logic                  miss_held;
+  logic [ENTRIES-1:0]    miss_next;
+  logic [ENTRY_BITS-1:0] miss_next_index;
   logic                  drain_any;
-  logic [ENTRIES-1:0]    drain_oh;
+  logic [ENTRIES-1:0]    drain_grant_oh;
+  logic [ENTRY_BITS-1:0] drain_index;
+  logic                  drain_load;
+  logic                  drain_held;
+  logic [ENTRIES-1:0]    drain_next;
   logic                  miss_go;
   logic                  drain_go;
   logic                  drain_land;
@@ -53,8 +64,8 @@ module lsq_slice_miss
   lsq_slice_pick u_miss_pick (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (miss_ready),
-    .advance (miss_go),
+    .request (miss_ready & ~miss_next),
+    .advance (miss_load),
     .any     (miss_any),
     .grant   (miss_grant),
     .index   (miss_index)
@@ -63,21 +74,49 @@ module lsq_slice_miss
   lsq_slice_pick u_drain_pick (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (drain_ready),
-    .advance (drain_go),
+    .request (drain_ready & ~drain_next),
+    .advance (drain_load),
     .any     (drain_any),
-    .grant   (drain_oh),
-    .index   (drain_addr)
+    .grant   (drain_grant_oh),
+    .index   (drain_index)
   );
+
+  assign miss_load  = !miss_held || miss_go;
+  assign drain_load = !drain_held || drain_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_held  <= 1'b0;
+      drain_held <= 1'b0;
+    end else begin
+      if (miss_load) begin
+        miss_held <= miss_any;
+      end
+      if (drain_load) begin
+        drain_held <= drain_any;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss_load) begin
+      miss_next       <= miss_grant;
+      miss_next_index <= miss_index;
+    end
+    if (drain_load) begin
+      drain_next <= drain_grant_oh;
+      drain_addr <= drain_index;
+    end
+  end
 
   // A drain reads the store SRAM while the request register is empty and
   // fills it one cycle later. Misses and drains take turns when both wait.
   assign can_load   = !drain_land && (!mreq_valid || mreq_ready);
-  assign miss_go    = miss_any && can_load && !(drain_any && drain_turn);
-  assign drain_try  = drain_any && !drain_land && !mreq_valid && !miss_go;
+  assign miss_go    = miss_held && can_load && !(drain_held && drain_turn);
+  assign drain_try  = drain_held && !drain_land && !mreq_valid && (!miss_held || drain_turn);
   assign drain_go   = drain_try && drain_grant;
-  assign miss_take  = miss_go ? miss_grant : '0;
-  assign drain_take = drain_go ? drain_oh : '0;
+  assign miss_take  = miss_go ? miss_next : '0;
+  assign drain_take = drain_go ? drain_next : '0;
   assign mreq_fire  = mreq_valid && mreq_ready;
 
   always_ff @(posedge clk) begin
@@ -88,7 +127,7 @@ module lsq_slice_miss
       drain_land <= drain_go;
       if (drain_go) begin
         drain_turn <= 1'b0;
-      end else if (miss_go && drain_any) begin
+      end else if (miss_go && drain_held) begin
         drain_turn <= 1'b1;
       end
     end
@@ -106,7 +145,8 @@ module lsq_slice_miss
   logic                   head_clk;
   logic                   data_clk;
 
-  assign take_select = miss_go ? miss_grant : drain_oh;
+  // A drain try excludes a miss take, which keeps mreq_ready out of the choice
+  assign take_select = drain_try ? drain_next : miss_next;
 
   always_comb begin
     take_addr = '0;
@@ -125,7 +165,7 @@ module lsq_slice_miss
     end
   end
 
-  // Address and mask at the pick, data when it arrives
+  // Address and mask at the take, data when it arrives
   assign head_enable = miss_go || drain_go;
   assign data_enable = miss_go || drain_land;
 
@@ -144,8 +184,8 @@ module lsq_slice_miss
   );
 
   always_ff @(posedge head_clk) begin
-    mreq_write <= !miss_go;
-    mreq_entry <= miss_go ? miss_index : drain_addr;
+    mreq_write <= drain_try;
+    mreq_entry <= drain_try ? drain_addr : miss_next_index;
     mreq_addr  <= take_addr;
     mreq_mask  <= take_mask;
   end

@@ -17,13 +17,17 @@ module lsq_slice_pick
 
   logic [ENTRIES-1:0] above_q;
   logic [ENTRIES-1:0] upper;
-  logic [ENTRIES-1:0] source;
+  logic [ENTRIES-1:0] upper_lowest;
+  logic [ENTRIES-1:0] request_lowest;
 
-  // Lowest request above the last grant, else the lowest overall
-  assign upper  = request & above_q;
-  assign source = (|upper) ? upper : request;
-  assign grant  = source & (~source + ENTRIES'(1));
-  assign any    = |request;
+  // Lowest request above the last grant, else the lowest overall.
+  // Both candidates are isolated side by side and chosen last, which keeps
+  // the wide OR of the upper half off the front of the carry chains.
+  assign upper          = request & above_q;
+  assign upper_lowest   = upper & (~upper + ENTRIES'(1));
+  assign request_lowest = request & (~request + ENTRIES'(1));
+  assign grant          = (|upper) ? upper_lowest : request_lowest;
+  assign any            = |request;
 
   lsq_slice_encode u_encode (
     .onehot (grant),

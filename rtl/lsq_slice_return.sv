@@ -45,31 +45,10 @@ module lsq_slice_return
 );
 
   // ==========================================================================
-  // Granted entry fields
+  // Grant kinds
   // ==========================================================================
 
-  logic [ENTRIES-1:0]    grant_hit;
-  logic [MASK_BITS-1:0]  grant_mask;
-  logic [GROUP_BITS-1:0] grant_group;
-  logic [TAG_BITS-1:0]   grant_tag;
-  logic                  staged_grant;
-
-  lsq_slice_decode u_grant_decode (
-    .enable (1'b1),
-    .index  (grant_entry),
-    .onehot (grant_hit)
-  );
-
-  always_comb begin
-    grant_mask  = '0;
-    grant_group = '0;
-    grant_tag   = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      grant_mask  = grant_mask | (grant_hit[i] ? entry_mask[i] : '0);
-      grant_group = grant_group | (grant_hit[i] ? entry_group[i] : '0);
-      grant_tag   = grant_tag | (grant_hit[i] ? entry_tag[i] : '0);
-    end
-  end
+  logic staged_grant;
 
   assign staged_grant = grant_valid && grant_staged;
   assign grant_read   = grant_valid && !grant_staged;
@@ -79,9 +58,7 @@ module lsq_slice_return
   // ==========================================================================
 
   logic                  read_valid;
-  logic [MASK_BITS-1:0]  read_mask;
-  logic [GROUP_BITS-1:0] read_group;
-  logic [TAG_BITS-1:0]   read_tag;
+  logic [ENTRY_BITS-1:0] read_entry;
   logic                  read_clk;
 
   always_ff @(posedge clk) begin
@@ -100,23 +77,47 @@ module lsq_slice_return
   );
 
   always_ff @(posedge read_clk) begin
-    read_mask  <= grant_mask;
-    read_group <= grant_group;
-    read_tag   <= grant_tag;
+    read_entry <= grant_entry;
   end
 
   // ==========================================================================
   // Return register
   // ==========================================================================
 
-  logic [MASK_BITS-1:0] word_mask;
-  logic [DATA_BITS-1:0] word;
-  logic [DATA_BITS-1:0] byte_enable;
-  logic                 return_enable;
-  logic                 return_clk;
+  logic [ENTRY_BITS-1:0] word_entry;
+  logic [ENTRIES-1:0]    word_hit;
+  logic [MASK_BITS-1:0]  word_mask;
+  logic [GROUP_BITS-1:0] word_group;
+  logic [TAG_BITS-1:0]   word_tag;
+  logic [DATA_BITS-1:0]  word;
+  logic [DATA_BITS-1:0]  byte_enable;
+  logic                  return_enable;
+  logic                  return_clk;
 
-  assign word_mask = read_valid ? read_mask : grant_mask;
-  assign word      = read_valid ? return_rdata : stage_data;
+  // The fields of the returned load are looked up from registers only: the
+  // entry of the SRAM read in flight, else the staged entry, which a staged
+  // grant names. A granted entry is reported free one cycle later at the
+  // earliest, so its fields still hold during the SRAM read.
+  assign word_entry = read_valid ? read_entry : stage_entry;
+
+  lsq_slice_decode u_word_decode (
+    .enable (1'b1),
+    .index  (word_entry),
+    .onehot (word_hit)
+  );
+
+  always_comb begin
+    word_mask  = '0;
+    word_group = '0;
+    word_tag   = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      word_mask  = word_mask | (word_hit[i] ? entry_mask[i] : '0);
+      word_group = word_group | (word_hit[i] ? entry_group[i] : '0);
+      word_tag   = word_tag | (word_hit[i] ? entry_tag[i] : '0);
+    end
+  end
+
+  assign word = read_valid ? return_rdata : stage_data;
 
   always_comb begin
     for (int b = 0; b < MASK_BITS; b++) begin
@@ -143,8 +144,8 @@ module lsq_slice_return
 
   always_ff @(posedge return_clk) begin
     rdata_data  <= word & byte_enable;
-    rdata_group <= read_valid ? read_group : grant_group;
-    rdata_tag   <= read_valid ? read_tag : grant_tag;
+    rdata_group <= word_group;
+    rdata_tag   <= word_tag;
   end
 
   // ==========================================================================
