@@ -7,11 +7,27 @@ source flow/common/kit.tcl
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 
+# On the routed database the wires are judged as well, while utilization
+# and scan are left to the placed one: the tree, repair and hold buffers
+# change both after placement.
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed routed}} {
+    error "check_floorplan: CHECK_STAGE must be placed or routed, not $stage"
+}
+
 set design_file $::env(CHECK_DESIGN)
 if {[file extension $design_file] eq ".def"} {
     read_def $design_file
 } else {
     read_db $design_file
+}
+
+puts "check_floorplan: $level, $stage database $design_file"
+if {$stage eq "routed"} {
+    puts "check_floorplan: utilization and scan are judged on the placed database only"
 }
 
 set block [ord::get_db_block]
@@ -144,9 +160,11 @@ foreach inst $macro_keepouts {
 set utilization [expr {$cell_area / $free_area}]
 set low  [expr {$target_utilization - $utilization_band}]
 set high [expr {$target_utilization + $utilization_band}]
-report_check utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of %.0f um2 (band %.0f%% to %.0f%%)" [expr {100 * $utilization}] $free_area \
-         [expr {100 * $low}] [expr {100 * $high}]]
+if {$stage eq "placed"} {
+    report_check utilization [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "%.1f%% of %.0f um2 (band %.0f%% to %.0f%%)" [expr {100 * $utilization}] $free_area \
+             [expr {100 * $low}] [expr {100 * $high}]]
+}
 
 # --------------------------------------------------------------
 # SRAMs
@@ -385,111 +403,193 @@ set supply_level [[$tech findLayer $supply_pin_layer] getRoutingLevel]
 set supply_allowed [[$tech findLayer $supply_layer_limit] getRoutingLevel]
 report_check "supply layers" [expr {$supply_level <= $supply_allowed}] "straps $strap_layers, pins $supply_pin_layer (at most $supply_layer_limit)"
 
+# A via counts on both its metal layers.
+proc via_layers {via} {
+    list [$via getBottomLayer] [$via getTopLayer]
+}
+
 set high_wires 0
+set signal_nets 0
+set wired_nets 0
+set signal_layers {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    incr signal_nets
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-            incr high_wires
+    incr wired_nets
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            if {[$shape getTechVia] ne "NULL"} {
+                set layers [via_layers [$shape getTechVia]]
+            } else {
+                set layers [via_layers [$shape getVia]]
+            }
+        } else {
+            set layers [list [$shape getTechLayer]]
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+                incr high_wires
+            }
+        }
+        foreach layer $layers {
+            dict incr signal_layers [$layer getName]
         }
     }
 }
 report_check "signal wires" [expr {$high_wires == 0}] "$high_wires wire shapes above $max_routing_layer"
 
+# Layers that the router used
+if {$stage eq "routed"} {
+    report_check "routed wires" [expr {$wired_nets > 0}] "$wired_nets of $signal_nets signal nets carry wires"
+
+    proc highest {layer_counts} {
+        global tech
+        set top_level 0
+        set top_name none
+        dict for {name count} $layer_counts {
+            set level [[$tech findLayer $name] getRoutingLevel]
+            if {$level > $top_level} {
+                set top_level $level
+                set top_name $name
+            }
+        }
+        list $top_level $top_name
+    }
+
+    proc layer_list {layer_counts} {
+        set parts {}
+        foreach name [lsort -dictionary [dict keys $layer_counts]] {
+            lappend parts "$name [dict get $layer_counts $name]"
+        }
+        join $parts ", "
+    }
+
+    lassign [highest $signal_layers] used_level used_layer
+    report_check "wire layers" [expr {$used_level <= $top_allowed}] \
+        "signal wires and vias up to $used_layer (at most $signal_layer_limit): [layer_list $signal_layers]"
+
+    set supply_layers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    if {[$box getTechVia] ne "NULL"} {
+                        set layers [via_layers [$box getTechVia]]
+                    } else {
+                        set layers [via_layers [$box getBlockVia]]
+                    }
+                } else {
+                    set layers [list [$box getTechLayer]]
+                }
+                foreach layer $layers {
+                    dict incr supply_layers [$layer getName]
+                }
+            }
+        }
+    }
+    lassign [highest $supply_layers] used_level used_layer
+    report_check "supply wires" [expr {[dict size $supply_layers] > 0 && $used_level <= $supply_allowed}] \
+        "supply wires and vias up to $used_layer (at most $supply_layer_limit): [layer_list $supply_layers]"
+}
+
 # --------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------
 
-set plain {}
-set scan_flops {}
-foreach inst $cells {
-    set name [[$inst getMaster] getName]
-    if {[regexp {^DFF|^DHL|^DLL} $name]} {
-        lappend plain [$inst getName]
-    } elseif {[string match SDF* $name]} {
-        lappend scan_flops $inst
-    }
-}
-report_check "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
-    "[llength $scan_flops] scan flops, [llength $plain] plain [lrange $plain 0 4]"
-
-set scan_enable_nets [nets_of [buffered_nets [[$block findBTerm scan_en] getNet]] 0]
-set open_gates 0
-foreach inst $cells {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm SE] getNet] ni $scan_enable_nets} {
-        incr open_gates
-    }
-}
-report_check "clock gates" [expr {$open_gates == 0}] "$open_gates gates with SE off scan_en"
-
-# At the top, the scan ports that reach no slice carry its own chains.
-if {![info exists scan_chains]} {
-    set scan_chains 0
-    foreach bterm [$block getBTerms] {
-        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-        set to_slice 0
-        foreach net [nets_of [buffered_nets [$bterm getNet]]] {
-            foreach pin [$net getITerms] {
-                if {[string match BLOCK* [[[$pin getInst] getMaster] getType]]} {
-                    set to_slice 1
-                }
-            }
-        }
-        if {!$to_slice} {
-            incr scan_chains
+if {$stage eq "placed"} {
+    set plain {}
+    set scan_flops {}
+    foreach inst $cells {
+        set name [[$inst getMaster] getName]
+        if {[regexp {^DFF|^DHL|^DLL} $name]} {
+            lappend plain [$inst getName]
+        } elseif {[string match SDF* $name]} {
+            lappend scan_flops $inst
         }
     }
-}
+    report_check "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+        "[llength $scan_flops] scan flops, [llength $plain] plain [lrange $plain 0 4]"
 
-# Each chain is traced from its scan_in pin, SI to QN, to its scan_out pin.
-set chained 0
-set longest 0
-set broken {}
-set mixed {}
-set other_clock_net ""
-if {[info exists texture_clock]} {
-    set other_clock_net [[$block findBTerm $texture_clock] getNet]
-}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set out [$block findBTerm "scan_out\[$chain\]"]
-    set length 0
-    set on_other_clock 0
-    while {$net ne "NULL" && [$out getNet] ni [nets_of [buffered_nets $net]]} {
-        set next "NULL"
-        foreach branch [nets_of [buffered_nets $net]] {
-            foreach pin [$branch getITerms] {
-                if {[[$pin getMTerm] getName] eq "SI"} {
-                    set next [[[$pin getInst] findITerm QN] getNet]
-                    if {[[[$pin getInst] findITerm CLK] getNet] eq $other_clock_net} {
-                        incr on_other_clock
+    set scan_enable_nets [nets_of [buffered_nets [[$block findBTerm scan_en] getNet]] 0]
+    set open_gates 0
+    foreach inst $cells {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm SE] getNet] ni $scan_enable_nets} {
+            incr open_gates
+        }
+    }
+    report_check "clock gates" [expr {$open_gates == 0}] "$open_gates gates with SE off scan_en"
+
+    # At the top, the scan ports that reach no slice carry its own chains.
+    if {![info exists scan_chains]} {
+        set scan_chains 0
+        foreach bterm [$block getBTerms] {
+            if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+            set to_slice 0
+            foreach net [nets_of [buffered_nets [$bterm getNet]]] {
+                foreach pin [$net getITerms] {
+                    if {[string match BLOCK* [[[$pin getInst] getMaster] getType]]} {
+                        set to_slice 1
                     }
-                    incr length
-                    break
                 }
             }
-            if {$next ne "NULL"} break
+            if {!$to_slice} {
+                incr scan_chains
+            }
         }
-        set net $next
-        if {$length > [llength $scan_flops]} break
     }
-    if {$net eq "NULL" || $length > [llength $scan_flops]} {
-        lappend broken $chain
+
+    # Each chain is traced from its scan_in pin, SI to QN, to its scan_out pin.
+    set chained 0
+    set longest 0
+    set broken {}
+    set mixed {}
+    set other_clock_net ""
+    if {[info exists texture_clock]} {
+        set other_clock_net [[$block findBTerm $texture_clock] getNet]
     }
-    incr chained $length
-    set longest [expr {max($longest, $length)}]
-    if {$on_other_clock > 0 && $on_other_clock < $length} {
-        lappend mixed $chain
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set out [$block findBTerm "scan_out\[$chain\]"]
+        set length 0
+        set on_other_clock 0
+        while {$net ne "NULL" && [$out getNet] ni [nets_of [buffered_nets $net]]} {
+            set next "NULL"
+            foreach branch [nets_of [buffered_nets $net]] {
+                foreach pin [$branch getITerms] {
+                    if {[[$pin getMTerm] getName] eq "SI"} {
+                        set next [[[$pin getInst] findITerm QN] getNet]
+                        if {[[[$pin getInst] findITerm CLK] getNet] eq $other_clock_net} {
+                            incr on_other_clock
+                        }
+                        incr length
+                        break
+                    }
+                }
+                if {$next ne "NULL"} break
+            }
+            set net $next
+            if {$length > [llength $scan_flops]} break
+        }
+        if {$net eq "NULL" || $length > [llength $scan_flops]} {
+            lappend broken $chain
+        }
+        incr chained $length
+        set longest [expr {max($longest, $length)}]
+        if {$on_other_clock > 0 && $on_other_clock < $length} {
+            lappend mixed $chain
+        }
     }
-}
-report_check "scan chains" [expr {[llength $broken] == 0 && $chained == [llength $scan_flops] && $longest <= 1200}] \
-    "$scan_chains chains hold $chained flops, longest $longest (at most 1200), broken: $broken"
-if {[info exists texture_clock]} {
-    report_check "chain clocks" [expr {[llength $mixed] == 0}] \
-        "chains mixing $texture_clock with other clocks: $mixed"
+    report_check "scan chains" [expr {[llength $broken] == 0 && $chained == [llength $scan_flops] && $longest <= 1200}] \
+        "$scan_chains chains hold $chained flops, longest $longest (at most 1200), broken: $broken"
+    if {[info exists texture_clock]} {
+        report_check "chain clocks" [expr {[llength $mixed] == 0}] \
+            "chains mixing $texture_clock with other clocks: $mixed"
+    }
 }
 
 # --------------------------------------------------------------
