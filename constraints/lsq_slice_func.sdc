@@ -74,9 +74,9 @@ set miss_out [get_ports {mreq_valid mreq_write mreq_entry[*] mreq_addr[*] mreq_m
 # Fills
 set fill_in [get_ports {fill_valid fill_entry[*] fill_data[*]}]
 
-# Return offers, grants and data
+# Return landing notices, grants and data
 set return_in  [get_ports {grant_valid grant_entry[*] grant_staged}]
-set return_out [get_ports {offer_valid offer_entry[*] offer_group[*] writeback_pending ready_valid ready_entry[*]
+set return_out [get_ports {land_valid land_entry[*] land_group[*] writeback_pending ready_valid ready_entry[*]
                            ready_group[*] rdata_valid rdata_data[*] rdata_group[*] rdata_tag[*]}]
 
 # Fences and freed entries

@@ -750,16 +750,17 @@ comes from a slice flop. The ports are listed in the following table.
      - in
      - 256
      - whole sector
-   * - ``offer_valid``
+   * - ``land_valid``
      - out
      - 1
-     - the staging register holds the forwarded word of ``offer_entry``, high for exactly one
-       cycle per staged word, the first after it is loaded
-   * - ``offer_entry``
+     - the forwarded word of ``land_entry`` is read from the store-data SRAM in this cycle and
+       enters the staging register at its end. The next cycle is the word's offer cycle. High
+       for exactly one cycle per staged word
+   * - ``land_entry``
      - out
      - 6
      - entry
-   * - ``offer_group``
+   * - ``land_group``
      - out
      - 6
      - group of that load
@@ -767,7 +768,8 @@ comes from a slice flop. The ports are listed in the following table.
      - out
      - 1
      - the staging register holds a word that was not granted in its offer cycle and is not
-       yet written back. The top grants no return SRAM read to this slice while it is high
+       yet written back. The top drives no return SRAM read to this slice two cycles after a
+       cycle in which it is high
    * - ``ready_valid``
      - out
      - 1
@@ -792,7 +794,7 @@ comes from a slice flop. The ports are listed in the following table.
    * - ``grant_staged``
      - in
      - 1
-     - 1 moves the word offered in the previous cycle from the staging register into the
+     - 1 moves the word of the previous cycle's offer from the staging register into the
        slice return register at the end of this cycle. 0 reads the return SRAM at
        ``grant_entry`` in this cycle, and the word enters the slice return register at the end
        of the next cycle.

@@ -265,7 +265,7 @@ of its cycle, as the following table shows.
    * - 6
      - store SRAM forward read, address at E6
    * - 7
-     - data in the slice staging register
+     - data in the slice staging register, landing notice in the top's offer register
    * - 8
      - offer seen by the return arbiter, grant register
    * - 9
@@ -291,6 +291,14 @@ An item may be granted the return path only when it is its group's head and its 
 A load is ready when its slice offers the staged word in this cycle or has reported the word
 written into its return SRAM. A fence is ready when all eight slices have reported it done. A
 CFG_READ or ERROR item is ready at once.
+
+Every slice output is registered in the spine before the order logic reads it. A slice gives
+notice of each forward read (``land_valid``) in the cycle before it offers the staged word, so
+the top's offer register holds the offer in the offer cycle and the word is still granted in
+that cycle. The head flag of the noticed entry is read in the notice cycle and registered with
+it. Ready reports and ``writeback_pending`` are registered as they arrive, so a reported word
+competes for a grant from the cycle after its report, and SRAM reads to a slice stop one cycle
+later than it raises ``writeback_pending``.
 
 After a grant, the path to the port has a fixed latency for each source (staged word, SRAM
 word, top item), and the arbiter never lets a later grant land before an earlier one. A small

@@ -40,9 +40,9 @@ module lsq_slice
   input  logic [DATA_BITS-1:0]         fill_data,
 
   // Returns
-  output logic                         offer_valid,
-  output logic [ENTRY_BITS-1:0]        offer_entry,
-  output logic [GROUP_BITS-1:0]        offer_group,
+  output logic                         land_valid,
+  output logic [ENTRY_BITS-1:0]        land_entry,
+  output logic [GROUP_BITS-1:0]        land_group,
   output logic                         writeback_pending,
   output logic                         ready_valid,
   output logic [ENTRY_BITS-1:0]        ready_entry,
@@ -348,9 +348,9 @@ module lsq_slice
     .stage_data           (stage_data),
     .stage_entry          (stage_entry),
     .stage_group          (stage_group),
-    .offer_valid          (offer_valid),
-    .offer_entry          (offer_entry),
-    .offer_group          (offer_group)
+    .offer_valid          (),
+    .offer_entry          (),
+    .offer_group          ()
   );
 
   lsq_slice_return u_return (
@@ -368,6 +368,8 @@ module lsq_slice
     .stage_entry  (stage_entry),
     .stage_group  (stage_group),
     .return_rdata (return_rdata),
+    .fwd_land     (fwd_land),
+    .fwd_land_load (fwd_land_load),
     .fill_valid   (fill_valid),
     .fill_entry   (fill_entry),
     .writeback_go (writeback_go),
@@ -375,6 +377,9 @@ module lsq_slice
     .rdata_data   (rdata_data),
     .rdata_group  (rdata_group),
     .rdata_tag    (rdata_tag),
+    .land_valid   (land_valid),
+    .land_entry   (land_entry),
+    .land_group   (land_group),
     .ready_valid  (ready_valid),
     .ready_entry  (ready_entry),
     .ready_group  (ready_group)

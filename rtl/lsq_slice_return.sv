@@ -27,6 +27,10 @@ module lsq_slice_return
   input  logic [GROUP_BITS-1:0]                stage_group,
   input  logic [DATA_BITS-1:0]                 return_rdata,
 
+  // Forward read landing in the staging register
+  input  logic                                 fwd_land,
+  input  logic [ENTRY_BITS-1:0]                fwd_land_load,
+
   // Return SRAM writes
   input  logic                                 fill_valid,
   input  logic [ENTRY_BITS-1:0]                fill_entry,
@@ -37,6 +41,11 @@ module lsq_slice_return
   output logic [DATA_BITS-1:0]                 rdata_data,
   output logic [GROUP_BITS-1:0]                rdata_group,
   output logic [TAG_BITS-1:0]                  rdata_tag,
+
+  // Landing notice, one cycle ahead of the offer
+  output logic                                 land_valid,
+  output logic [ENTRY_BITS-1:0]                land_entry,
+  output logic [GROUP_BITS-1:0]                land_group,
 
   // Ready pulses
   output logic                                 ready_valid,
@@ -147,6 +156,30 @@ module lsq_slice_return
     rdata_group <= word_group;
     rdata_tag   <= word_tag;
   end
+
+  // ==========================================================================
+  // Landing notice
+  // ==========================================================================
+
+  // The word read in this cycle is staged at the next edge and offered in the
+  // following cycle, so the top can register the notice before it arbitrates.
+  logic [ENTRIES-1:0] land_hit;
+
+  lsq_slice_decode u_land_decode (
+    .enable (1'b1),
+    .index  (fwd_land_load),
+    .onehot (land_hit)
+  );
+
+  always_comb begin
+    land_group = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      land_group = land_group | (land_hit[i] ? entry_group[i] : '0);
+    end
+  end
+
+  assign land_valid = fwd_land;
+  assign land_entry = fwd_land_load;
 
   // ==========================================================================
   // Ready pulses

@@ -120,11 +120,10 @@ module lsq_top
   logic [DATA_BITS-1:0]               fill_data;
 
   // return path
-  logic [SLICES-1:0]                  offer_valid;
-  logic [SLICES-1:0][ENTRY_BITS-1:0]  offer_entry;
-  logic [SLICES-1:0][GROUP_BITS-1:0]  offer_group;
+  logic [SLICES-1:0]                  land_valid;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]  land_entry;
+  logic [SLICES-1:0][GROUP_BITS-1:0]  land_group;
   logic [SLICES-1:0]                  writeback_pending;
-  logic [SLICES-1:0]                  return_sram_busy;
   logic [SLICES-1:0]                  ready_valid;
   logic [SLICES-1:0][ENTRY_BITS-1:0]  ready_entry;
   logic [SLICES-1:0][GROUP_BITS-1:0]  ready_group;
@@ -252,38 +251,35 @@ module lsq_top
   assign top_write    = ingress_valid && ingress_op[2];
   assign fence_alloc  = ingress_valid && (ingress_op == OP_FENCE || ingress_op == OP_BARRIER);
 
-  // A slice holding a word for write-back gets no return SRAM read, so the
-  // write-back cannot be starved by a stream of grants and fills.
-  assign return_sram_busy = fill_block | writeback_pending;
-
   lsq_top_order #(
     .ITEM_BITS (ITEM_BITS),
     .TOP_ITEMS (TOP_ITEMS),
     .CREDITS   (CREDITS)
   ) u_order (
-    .clk            (core_clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .append_valid   (append_valid),
-    .append_item    (ingress_item),
-    .append_group   (ingress_group),
-    .offer_valid    (offer_valid),
-    .offer_entry    (offer_entry),
-    .offer_group    (offer_group),
-    .ready_valid    (ready_valid),
-    .ready_entry    (ready_entry),
-    .ready_group    (ready_group),
-    .announce_valid (announce_valid),
-    .announce_entry (announce_entry),
-    .announce_group (announce_group),
-    .fill_block     (return_sram_busy),
-    .credit_return  (credit_return),
-    .credits_full   (credits_full),
-    .grant_valid    (grant_valid),
-    .grant_entry    (grant_entry),
-    .grant_staged   (grant_staged),
-    .fence_grant    (fence_grant),
-    .top_grant      (top_grant)
+    .clk               (core_clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .append_valid      (append_valid),
+    .append_item       (ingress_item),
+    .append_group      (ingress_group),
+    .land_valid        (land_valid),
+    .land_entry        (land_entry),
+    .land_group        (land_group),
+    .ready_valid       (ready_valid),
+    .ready_entry       (ready_entry),
+    .ready_group       (ready_group),
+    .writeback_pending (writeback_pending),
+    .announce_valid    (announce_valid),
+    .announce_entry    (announce_entry),
+    .announce_group    (announce_group),
+    .fill_block        (fill_block),
+    .credit_return     (credit_return),
+    .credits_full      (credits_full),
+    .grant_valid       (grant_valid),
+    .grant_entry       (grant_entry),
+    .grant_staged      (grant_staged),
+    .fence_grant       (fence_grant),
+    .top_grant         (top_grant)
   );
 
   lsq_top_items #(
@@ -458,9 +454,9 @@ module lsq_top
     .fill_valid    (fill_valid[0]),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .offer_valid   (offer_valid[0]),
-    .offer_entry   (offer_entry[0]),
-    .offer_group   (offer_group[0]),
+    .land_valid    (land_valid[0]),
+    .land_entry    (land_entry[0]),
+    .land_group    (land_group[0]),
     .writeback_pending (writeback_pending[0]),
     .ready_valid   (ready_valid[0]),
     .ready_entry   (ready_entry[0]),
@@ -510,9 +506,9 @@ module lsq_top
     .fill_valid    (fill_valid[1]),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .offer_valid   (offer_valid[1]),
-    .offer_entry   (offer_entry[1]),
-    .offer_group   (offer_group[1]),
+    .land_valid    (land_valid[1]),
+    .land_entry    (land_entry[1]),
+    .land_group    (land_group[1]),
     .writeback_pending (writeback_pending[1]),
     .ready_valid   (ready_valid[1]),
     .ready_entry   (ready_entry[1]),
@@ -562,9 +558,9 @@ module lsq_top
     .fill_valid    (fill_valid[2]),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .offer_valid   (offer_valid[2]),
-    .offer_entry   (offer_entry[2]),
-    .offer_group   (offer_group[2]),
+    .land_valid    (land_valid[2]),
+    .land_entry    (land_entry[2]),
+    .land_group    (land_group[2]),
     .writeback_pending (writeback_pending[2]),
     .ready_valid   (ready_valid[2]),
     .ready_entry   (ready_entry[2]),
@@ -614,9 +610,9 @@ module lsq_top
     .fill_valid    (fill_valid[3]),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .offer_valid   (offer_valid[3]),
-    .offer_entry   (offer_entry[3]),
-    .offer_group   (offer_group[3]),
+    .land_valid    (land_valid[3]),
+    .land_entry    (land_entry[3]),
+    .land_group    (land_group[3]),
     .writeback_pending (writeback_pending[3]),
     .ready_valid   (ready_valid[3]),
     .ready_entry   (ready_entry[3]),
@@ -666,9 +662,9 @@ module lsq_top
     .fill_valid    (fill_valid[4]),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .offer_valid   (offer_valid[4]),
-    .offer_entry   (offer_entry[4]),
-    .offer_group   (offer_group[4]),
+    .land_valid    (land_valid[4]),
+    .land_entry    (land_entry[4]),
+    .land_group    (land_group[4]),
     .writeback_pending (writeback_pending[4]),
     .ready_valid   (ready_valid[4]),
     .ready_entry   (ready_entry[4]),
@@ -718,9 +714,9 @@ module lsq_top
     .fill_valid    (fill_valid[5]),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .offer_valid   (offer_valid[5]),
-    .offer_entry   (offer_entry[5]),
-    .offer_group   (offer_group[5]),
+    .land_valid    (land_valid[5]),
+    .land_entry    (land_entry[5]),
+    .land_group    (land_group[5]),
     .writeback_pending (writeback_pending[5]),
     .ready_valid   (ready_valid[5]),
     .ready_entry   (ready_entry[5]),
@@ -770,9 +766,9 @@ module lsq_top
     .fill_valid    (fill_valid[6]),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .offer_valid   (offer_valid[6]),
-    .offer_entry   (offer_entry[6]),
-    .offer_group   (offer_group[6]),
+    .land_valid    (land_valid[6]),
+    .land_entry    (land_entry[6]),
+    .land_group    (land_group[6]),
     .writeback_pending (writeback_pending[6]),
     .ready_valid   (ready_valid[6]),
     .ready_entry   (ready_entry[6]),
@@ -822,9 +818,9 @@ module lsq_top
     .fill_valid    (fill_valid[7]),
     .fill_entry    (fill_entry),
     .fill_data     (fill_data),
-    .offer_valid   (offer_valid[7]),
-    .offer_entry   (offer_entry[7]),
-    .offer_group   (offer_group[7]),
+    .land_valid    (land_valid[7]),
+    .land_entry    (land_entry[7]),
+    .land_group    (land_group[7]),
     .writeback_pending (writeback_pending[7]),
     .ready_valid   (ready_valid[7]),
     .ready_entry   (ready_entry[7]),

@@ -19,13 +19,14 @@ module lsq_top_order
   input  logic [ITEM_BITS-1:0]               append_item,
   input  logic [GROUP_BITS-1:0]              append_group,
 
-  // Slice offers and ready reports
-  input  logic [SLICES-1:0]                  offer_valid,
-  input  logic [SLICES-1:0][ENTRY_BITS-1:0]  offer_entry,
-  input  logic [SLICES-1:0][GROUP_BITS-1:0]  offer_group,
+  // Slice landing notices, ready reports and write-back requests
+  input  logic [SLICES-1:0]                  land_valid,
+  input  logic [SLICES-1:0][ENTRY_BITS-1:0]  land_entry,
+  input  logic [SLICES-1:0][GROUP_BITS-1:0]  land_group,
   input  logic [SLICES-1:0]                  ready_valid,
   input  logic [SLICES-1:0][ENTRY_BITS-1:0]  ready_entry,
   input  logic [SLICES-1:0][GROUP_BITS-1:0]  ready_group,
+  input  logic [SLICES-1:0]                  writeback_pending,
 
   // Fence completion
   input  logic                               announce_valid,
@@ -84,7 +85,7 @@ module lsq_top_order
   // refill lookup, promotion and arbiter state
   logic                                            refill_valid_q;
   logic [GROUP_BITS-1:0]                           refill_group_q;
-  logic [ITEM_BITS-1:0]                            refill_item_q;
+  logic [SLICES:0][ITEM_BITS-1:0]                  refill_item_q;
   logic                                            promote_valid_q;
   logic [ITEM_BITS-1:0]                            promote_item_q;
   logic                                            sram_last_q;
@@ -175,10 +176,65 @@ module lsq_top_order
   endfunction
 
   // --------------------------------------------------------------------------
+  // Slice input registers
+  // --------------------------------------------------------------------------
+  // Every slice output is registered before it meets the wide logic. A
+  // landing notice comes one cycle ahead of its offer, so the offer
+  // registers line up with the offer cycle. Ready reports and write-back
+  // requests act one cycle after the slice raises them. The head and next
+  // flags of the noticed and reported entries are read from the flags'
+  // next state, which is what the flag registers hold in the following
+  // cycle.
+
+  logic [SLICES-1:0]                               offer_valid_q;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]               offer_entry_q;
+  logic [SLICES-1:0][GROUP_BITS-1:0]               offer_group_q;
+  logic [SLICES-1:0]                               offer_head_q;
+  logic [SLICES-1:0]                               report_valid_q;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]               report_entry_q;
+  logic [SLICES-1:0][GROUP_BITS-1:0]               report_group_q;
+  logic [SLICES-1:0]                               report_head_q;
+  logic [SLICES-1:0]                               report_next_q;
+  logic [SLICES-1:0]                               writeback_block_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid_q     <= '0;
+      report_valid_q    <= '0;
+      writeback_block_q <= '0;
+    end else begin
+      offer_valid_q     <= land_valid;
+      report_valid_q    <= ready_valid;
+      writeback_block_q <= writeback_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      logic land_head;
+      logic ready_head;
+      logic ready_next;
+      land_head = 1'b0;
+      ready_head = 1'b0;
+      ready_next = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        land_head = land_head | (land_entry[s] == ENTRY_BITS'(e) && slice_head_now[s][e]);
+        ready_head = ready_head | (ready_entry[s] == ENTRY_BITS'(e) && slice_head_now[s][e]);
+        ready_next = ready_next | (ready_entry[s] == ENTRY_BITS'(e) && slice_next_now[s][e]);
+      end
+      offer_entry_q[s]  <= land_entry[s];
+      offer_group_q[s]  <= land_group[s];
+      offer_head_q[s]   <= land_head;
+      report_entry_q[s] <= ready_entry[s];
+      report_group_q[s] <= ready_group[s];
+      report_head_q[s]  <= ready_head;
+      report_next_q[s]  <= ready_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Ready events against the window
   // --------------------------------------------------------------------------
-  // The registered flag is read at the reported entry while the pending
-  // registers are compared with it, which keeps the decode off these paths.
 
   logic [SLICES-1:0]                               offer_is_head;
   logic [SLICES-1:0]                               ready_is_head;
@@ -192,22 +248,11 @@ module lsq_top_order
     for (int s = 0; s < SLICES; s++) begin
       logic [ITEM_BITS-1:0] offered;
       logic [ITEM_BITS-1:0] reported;
-      logic offer_flag;
-      logic head_flag;
-      logic next_flag;
-      offered = {1'b0, SLICE_BITS'(s), offer_entry[s]};
-      reported = {1'b0, SLICE_BITS'(s), ready_entry[s]};
-      offer_flag = 1'b0;
-      head_flag = 1'b0;
-      next_flag = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        offer_flag = offer_flag | (offer_entry[s] == ENTRY_BITS'(e) && slice_head_q[s][e]);
-        head_flag = head_flag | (ready_entry[s] == ENTRY_BITS'(e) && slice_head_q[s][e]);
-        next_flag = next_flag | (ready_entry[s] == ENTRY_BITS'(e) && slice_next_q[s][e]);
-      end
-      offer_is_head[s] = (offer_flag || pending_head(offered)) && !(grant_valid_q[s] && grant_entry_q == offer_entry[s]);
-      ready_is_head[s] = (head_flag || pending_head(reported)) && !(grant_valid_q[s] && grant_entry_q == ready_entry[s]);
-      ready_is_next[s] = (next_flag || pending_next(reported)) && !(promote_valid_q && promote_item_q == reported);
+      offered = {1'b0, SLICE_BITS'(s), offer_entry_q[s]};
+      reported = {1'b0, SLICE_BITS'(s), report_entry_q[s]};
+      offer_is_head[s] = (offer_head_q[s] || pending_head(offered)) && !(grant_valid_q[s] && grant_entry_q == offer_entry_q[s]);
+      ready_is_head[s] = (report_head_q[s] || pending_head(reported)) && !(grant_valid_q[s] && grant_entry_q == report_entry_q[s]);
+      ready_is_next[s] = (report_next_q[s] || pending_next(reported)) && !(promote_valid_q && promote_item_q == reported);
     end
   end
 
@@ -231,8 +276,8 @@ module lsq_top_order
       head_hit[g] = announce_valid && announce_is_head && announce_group == GROUP_BITS'(g);
       next_hit[g] = announce_valid && announce_is_next && announce_group == GROUP_BITS'(g);
       for (int s = 0; s < SLICES; s++) begin
-        head_hit[g] = head_hit[g] | (ready_valid[s] && ready_is_head[s] && ready_group[s] == GROUP_BITS'(g));
-        next_hit[g] = next_hit[g] | (ready_valid[s] && ready_is_next[s] && ready_group[s] == GROUP_BITS'(g));
+        head_hit[g] = head_hit[g] | (report_valid_q[s] && ready_is_head[s] && report_group_q[s] == GROUP_BITS'(g));
+        next_hit[g] = next_hit[g] | (report_valid_q[s] && ready_is_next[s] && report_group_q[s] == GROUP_BITS'(g));
       end
     end
   end
@@ -264,8 +309,10 @@ module lsq_top_order
 
   logic                                            credit_ok;
   logic [SLICES-1:0]                               stage_request;
+  logic [SLICES-1:0]                               return_busy;
   logic [SLICES-1:0]                               stage_masked;
-  logic [SLICES-1:0]                               stage_pool;
+  logic [SLICES-1:0]                               stage_masked_below;
+  logic [SLICES-1:0]                               stage_request_below;
   logic [SLICES-1:0]                               stage_win;
   logic                                            stage_any;
   logic [GROUPS-1:0]                               head_blocked;
@@ -292,23 +339,35 @@ module lsq_top_order
     return below;
   endfunction
 
-  assign credit_ok = credit_q != '0;
-  assign starved   = starve_q == STARVE_BITS'(STARVE_LIMIT);
+  // set bits below each position, among the slices
+  function automatic logic [SLICES-1:0] below_slices(input logic [SLICES-1:0] vector);
+    logic [SLICES-1:0] below;
+    below = vector << 1;
+    for (int step = 1; step < SLICES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return below;
+  endfunction
+
+  assign credit_ok   = credit_q != '0;
+  assign starved     = starve_q == STARVE_BITS'(STARVE_LIMIT);
+  assign return_busy = fill_block | writeback_block_q;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      stage_request[s] = offer_valid[s] && offer_is_head[s] && !sram_last_q && !starved && credit_ok;
+      stage_request[s] = offer_valid_q[s] && offer_is_head[s] && !sram_last_q && !starved && credit_ok;
     end
     for (int g = 0; g < GROUPS; g++) begin
-      head_blocked[g] = !head_q[g][ITEM_BITS-1] && fill_block[head_q[g][ENTRY_BITS+:SLICE_BITS]];
+      head_blocked[g] = !head_q[g][ITEM_BITS-1] && return_busy[head_q[g][ENTRY_BITS+:SLICE_BITS]];
       group_request[g] = head_valid_q[g] && (head_ready_q[g] || refill_head_patch[g]) && !head_blocked[g] && credit_ok;
     end
   end
 
-  assign stage_masked = stage_request & stage_mask_q;
-  assign stage_pool   = (stage_masked != '0) ? stage_masked : stage_request;
-  assign stage_win    = stage_pool & (~stage_pool + SLICES'(1));
-  assign stage_any    = stage_request != '0;
+  assign stage_masked        = stage_request & stage_mask_q;
+  assign stage_masked_below  = below_slices(stage_masked);
+  assign stage_request_below = below_slices(stage_request);
+  assign stage_win           = (stage_masked != '0) ? (stage_masked & ~stage_masked_below) : (stage_request & ~stage_request_below);
+  assign stage_any           = stage_request != '0;
 
   assign group_masked        = group_request & group_mask_q;
   assign group_masked_below  = below_groups(group_masked);
@@ -323,7 +382,7 @@ module lsq_top_order
     for (int g = 0; g < GROUPS; g++) begin
       pop[g] = group_win[g];
       for (int s = 0; s < SLICES; s++) begin
-        pop[g] = pop[g] | (stage_win[s] && offer_group[s] == GROUP_BITS'(g));
+        pop[g] = pop[g] | (stage_win[s] && offer_group_q[s] == GROUP_BITS'(g));
       end
     end
   end
@@ -354,7 +413,7 @@ module lsq_top_order
     end
     staged_entry = '0;
     for (int s = 0; s < SLICES; s++) begin
-      staged_entry = staged_entry | (stage_win[s] ? offer_entry[s] : '0);
+      staged_entry = staged_entry | (stage_win[s] ? offer_entry_q[s] : '0);
     end
   end
 
@@ -363,31 +422,35 @@ module lsq_top_order
   // --------------------------------------------------------------------------
   // One group per cycle, the one popped in the previous cycle, reads the
   // successor of its new head. The result becomes its next item, or its head
-  // if the group is popped again in this cycle.
+  // if the group is popped again in this cycle. The item read is held in one
+  // copy for each slice's rows and one for the fence and top rows, which
+  // keeps the row selects off a single register of large fanout.
 
   logic [ITEM_BITS-1:0]                            refill_item;
   logic                                            refill_ready;
   logic [ITEM_BITS-1:0]                            refill_tail;
   logic                                            refill_is_tail;
   logic                                            refill_popped;
+  logic                                            refill_group_picked;
+  logic                                            refill_offer_won;
 
   always_comb begin
     refill_item = '0;
     refill_ready = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (refill_item_q == {1'b0, SLICE_BITS'(s), ENTRY_BITS'(e)}) begin
+        if (refill_item_q[s] == {1'b0, SLICE_BITS'(s), ENTRY_BITS'(e)}) begin
           refill_item = refill_item | slice_succ_q[s][e];
         end
       end
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      if (refill_item_q == {1'b1, KIND_FENCE, ENTRY_BITS'(e)}) begin
+      if (refill_item_q[SLICES] == {1'b1, KIND_FENCE, ENTRY_BITS'(e)}) begin
         refill_item = refill_item | fence_succ_q[e];
       end
     end
     for (int k = 0; k < TOP_ITEMS; k++) begin
-      if (refill_item_q == {1'b1, KIND_TOP, ENTRY_BITS'(k)}) begin
+      if (refill_item_q[SLICES] == {1'b1, KIND_TOP, ENTRY_BITS'(k)}) begin
         refill_item = refill_item | top_succ_q[k];
       end
     end
@@ -396,7 +459,7 @@ module lsq_top_order
     for (int s = 0; s < SLICES; s++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (refill_item == {1'b0, SLICE_BITS'(s), ENTRY_BITS'(e)}) begin
-          refill_ready = refill_ready | word_ready_q[s][e] | (ready_valid[s] && ready_entry[s] == ENTRY_BITS'(e));
+          refill_ready = refill_ready | word_ready_q[s][e] | (report_valid_q[s] && report_entry_q[s] == ENTRY_BITS'(e));
         end
       end
     end
@@ -409,13 +472,18 @@ module lsq_top_order
       refill_ready = 1'b1;
     end
 
+    // whether the refill group is popped, from either grant source
     refill_tail = '0;
-    refill_popped = 1'b0;
+    refill_group_picked = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       refill_tail = refill_tail | ((refill_group_q == GROUP_BITS'(g)) ? tail_q[g] : '0);
-      refill_popped = refill_popped | (refill_group_q == GROUP_BITS'(g) && pop[g]);
+      refill_group_picked = refill_group_picked | (refill_group_q == GROUP_BITS'(g) && group_pick[g]);
     end
-    refill_popped = refill_popped && refill_valid_q;
+    refill_offer_won = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      refill_offer_won = refill_offer_won | (stage_win[s] && offer_group_q[s] == refill_group_q);
+    end
+    refill_popped = refill_valid_q && (stage_any ? refill_offer_won : refill_group_picked);
     refill_is_tail = refill_item == refill_tail;
   end
 
@@ -703,7 +771,7 @@ module lsq_top_order
         for (int e = 0; e < ENTRIES; e++) begin
           logic appended;
           appended = append_valid && append_item == {1'b0, SLICE_BITS'(s), ENTRY_BITS'(e)};
-          word_ready_q[s][e] <= (word_ready_q[s][e] || (ready_valid[s] && ready_entry[s] == ENTRY_BITS'(e))) && !appended;
+          word_ready_q[s][e] <= (word_ready_q[s][e] || (report_valid_q[s] && report_entry_q[s] == ENTRY_BITS'(e))) && !appended;
         end
       end
       for (int e = 0; e < ENTRIES; e++) begin
@@ -767,7 +835,9 @@ module lsq_top_order
   // Refill and promotion carry only values that their valid bits qualify
   always_ff @(posedge clk) begin
     refill_group_q <= popped_group;
-    refill_item_q  <= refill_from_refill ? refill_item : popped_next;
+    for (int b = 0; b <= SLICES; b++) begin
+      refill_item_q[b] <= refill_from_refill ? refill_item : popped_next;
+    end
     promote_item_q <= popped_next;
   end
 
@@ -818,8 +888,8 @@ module lsq_top_order
     if (rst_n) begin
       for (int s = 0; s < SLICES; s++) begin
         if (stage_win[s]) begin
-          assert (head_valid_q[offer_group[s]] && head_q[offer_group[s]] == {1'b0, SLICE_BITS'(s), offer_entry[s]})
-            else $error("staged grant of slice %0d entry %0d is not its group's head", s, offer_entry[s]);
+          assert (head_valid_q[offer_group_q[s]] && head_q[offer_group_q[s]] == {1'b0, SLICE_BITS'(s), offer_entry_q[s]})
+            else $error("staged grant of slice %0d entry %0d is not its group's head", s, offer_entry_q[s]);
         end
       end
       assert ($onehot0(pop))
