@@ -53,8 +53,14 @@ set_load 10 [all_outputs]
 # and mreq_ready in the same cycle, so it keeps the rest. Outputs leave slice
 # registers and feed the top's arbiters and crossbars, so each side of an
 # output path gets half (417 ps).
-set input_share  [expr {0.35 * $core_period}]
-set output_share [expr {0.50 * $core_period}]
+#
+# The dispatch bus fans out from the spine to every slice of a column, the
+# longest spine wires of all, and lands in the slice's input register
+# after one decode. It gets 45% outside (375 ps). At 35% the placed slice
+# kept 177 ps on these inputs.
+set input_share    [expr {0.35 * $core_period}]
+set dispatch_share [expr {0.45 * $core_period}]
+set output_share   [expr {0.50 * $core_period}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -87,10 +93,12 @@ set fence_out [get_ports {fdone_valid fdone_entry[*] free_valid free_entry[*]}]
 set scan_in  [get_ports {scan_en scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 
-foreach ports [list $control_in $dispatch_in $miss_in $fill_in $return_in $fence_in $scan_in] {
+foreach ports [list $control_in $miss_in $fill_in $return_in $fence_in $scan_in] {
     set_input_delay {*}$outside -max $input_share $ports
     set_input_delay {*}$outside -min 0 $ports
 }
+set_input_delay {*}$outside -max $dispatch_share $dispatch_in
+set_input_delay {*}$outside -min 0 $dispatch_in
 foreach ports [list $control_out $miss_out $return_out $fence_out $scan_out] {
     set_output_delay {*}$outside -max $output_share $ports
     set_output_delay {*}$outside -min 0 $ports

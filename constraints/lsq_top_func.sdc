@@ -147,3 +147,12 @@ set_input_delay  {*}$fab_outside -max $port_budget $texture_scan_in
 set_input_delay  {*}$fab_outside -min 0 $texture_scan_in
 set_output_delay {*}$fab_outside -max $port_budget $texture_scan_out
 set_output_delay {*}$fab_outside -min 0 $texture_scan_out
+
+# scan_en is held at 0 in this mode, so no scan flop takes its scan
+# input and the scan outputs carry nothing that is used. The equivalence
+# proof of the stitched netlist against the RTL, with scan_en held at 0,
+# shows that no functional output depends on scan_in. Setup on the scan
+# data ports is therefore left to the shift mode, which times them, and
+# their hold checks stay in this mode.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]

@@ -560,9 +560,12 @@ channel within 470 ps.
 --------------------------
 
 Every signal between the top and a slice runs from a register on one side to a register on the
-other. A slice input comes straight from a top register and may be used by the slice in the
-same cycle, and a slice output comes from a slice flop. The period is split in half at the
-slice pins, as the following table shows.
+other. Most slice inputs come straight from a top register a short spine wire away, and the
+slice uses grants, fills, releases and ``mreq_ready`` in the cycle they arrive, so inputs get
+the smaller share outside. The dispatch bus runs the whole height of the spine and lands in the
+slice's input register after one decode, so it gets a larger share outside. Outputs leave slice
+registers and feed the top's arbiters and crossbars. The following table gives the split at the
+slice pins.
 
 .. list-table::
    :header-rows: 1
@@ -572,19 +575,22 @@ slice pins, as the following table shows.
      - Outside the slice (ps)
      - Inside the slice (ps)
      - Uncertainty (ps)
-   * - Top to slice
-     - 416.65
-     - 391.65
+   * - Top to slice, dispatch
+     - 375 (45%)
+     - 433
+     - 25
+   * - Top to slice, other inputs
+     - 292 (35%)
+     - 516
      - 25
    * - Slice to top
-     - 416.65
-     - 391.65
+     - 417 (50%)
+     - 391
      - 25
 
-The outside half holds the top register, the spine wire and its buffers. The slice is
-constrained with an input and output delay of 416.65 ps from the mean clock arrival at every
-signal pin. Flat timing across the hierarchy checks the real paths once both levels are
-routed.
+The outside share holds the top register, the spine wire and its buffers. The slice is
+constrained with these input and output delays from the mean clock arrival at its signal pins.
+Flat timing across the hierarchy checks the real paths once both levels are routed.
 
 10.6 Pins and channels
 ----------------------
