@@ -105,8 +105,8 @@ the layout run that shows the case. The run records in ``runs/`` give the result
        each slice row, and south and north pins use M5 and M7.
      - first top trial run (global-route overflow and pin placement)
    * - R11
-     - Loads that all miss at an L1 latency of 8N hold an entry for about 8N + 14 cycles, so
-       296 entries carry at most 296 / 310 = 95% of a load stream at N = 37, and less with
+     - Loads that all miss at an L1 latency of 8N hold an entry for about 8N + 15 cycles, so
+       296 entries carry at most 296 / 311 = 95% of a load stream at N = 37, and less with
        random hashing. The forwarding workload hides this.
      - serious
      - None, because the entries set both the capacity and the latency covered. The bound is
@@ -144,7 +144,9 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - All-miss traffic puts exactly one request per cycle on the L1 link.
      - minor
      - None needed, because the link sustains one request per cycle while ``l1_req_ready`` is
-       high.
+       high. The miss arbiter picks its next winner a cycle ahead, so one slice alone sends at
+       most one request every three cycles, and the link's full rate needs misses from several
+       slices.
      - miss, random (``l1_req_ready`` stalls)
    * - R17
      - A fence holds an entry in all eight slices until its acknowledgment returns, which

@@ -312,14 +312,20 @@ item per cycle at 833 ps.
 
 Each slice has one request register toward the top. Its request enters a holding register per
 slice in the spine, and a round-robin arbiter moves one request per cycle into the L1 output
-register, which holds while ``l1_req_valid`` is high and ``l1_req_ready`` is low. One L1
-request per cycle is sustained while ``l1_req_ready`` is high. At every acceptance of a drain
-the top tells the slice which entry was accepted.
+register, which holds while ``l1_req_valid`` is high and ``l1_req_ready`` is low. The arbiter
+picks the next winner one cycle ahead among the requests that stay held and keeps it in one
+register per slice, because the select would otherwise run from the arbiter over the spine
+before the data does. A request therefore moves into the output register at the earliest two
+cycles after it enters its holding register, and one slice alone sends at most one request
+every three cycles. One L1 request per cycle is sustained while ``l1_req_ready`` is high and
+three or more slices have requests waiting. At every acceptance of a drain the top tells the
+slice which entry was accepted.
 
 A fill lands in an input register and passes one spine register on its way to the slice given
 by ``l1_rsp_id[8:6]``, which writes it into the return SRAM at entry ``l1_rsp_id[5:0]``.
 ``l1_rsp_ready`` is low only in reset. The return arbiter never grants an SRAM read to a slice
-in the cycle in which it drives that slice's fill.
+in the cycle in which it drives that slice's fill. The slice that a fill blocks is decoded
+from ``l1_rsp_id`` into a register at the port, so the arbiter reads it from a flop.
 
 8 Memories and port priorities
 ==============================
@@ -473,8 +479,8 @@ The widths in the following table are fixed in ``rtl/lsq_pkg.sv``.
 
 In the forwarding workload an entry is held only through the pipeline and, for a store, until
 its drain is accepted, which is far shorter than the L1 latency. Loads that all miss hold their
-entry for the L1 latency of 8N cycles plus about 14 pipeline cycles. The 8N entries of the
-block can then carry at most 8N / (8N + 14) of one access per cycle, as the following table
+entry for the L1 latency of 8N cycles plus about 15 pipeline cycles. The 8N entries of the
+block can then carry at most 8N / (8N + 15) of one access per cycle, as the following table
 shows.
 
 .. list-table::
@@ -488,15 +494,15 @@ shows.
    * - 24
      - 192
      - 192
-     - 192 / 206 = 93.2%
+     - 192 / 207 = 92.8%
    * - 37
      - 296
      - 296
-     - 296 / 310 = 95.5%
+     - 296 / 311 = 95.2%
    * - 64
      - 512
      - 512
-     - 512 / 526 = 97.3%
+     - 512 / 527 = 97.2%
 
 Random hashing lowers the figure further, because one slice fills while others still have free
 entries and the ingress stalls on the first access that has none. The bench measures the

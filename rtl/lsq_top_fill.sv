@@ -27,9 +27,9 @@ module lsq_top_fill
 );
 
   logic                             ready_q;
-  logic                             input_valid_q;
   logic [ID_BITS-1:0]               input_id_q;
   logic [DATA_BITS-1:0]             input_data_q;
+  logic [SLICES-1:0]                block_q;
   logic [SLICES-1:0]                spine_valid_q;
   logic [ENTRY_BITS-1:0]            spine_entry_q;
   logic [DATA_BITS-1:0]             spine_data_q;
@@ -63,11 +63,13 @@ module lsq_top_fill
     input_data_q <= l1_rsp_data;
   end
 
+  // The slice decode is registered from the port, so the return arbiter
+  // sees fill_block straight from a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      input_valid_q <= 1'b0;
+      block_q <= '0;
     end else begin
-      input_valid_q <= accept;
+      block_q <= accept ? (SLICES'(1) << l1_rsp_id[ID_BITS-1:ENTRY_BITS]) : '0;
     end
   end
 
@@ -77,15 +79,11 @@ module lsq_top_fill
   // Spine fill register
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      fill_block[s] = input_valid_q && input_id_q[ID_BITS-1:ENTRY_BITS] == SLICE_BITS'(s);
-    end
-  end
+  assign fill_block = block_q;
 
   lsq_clock_gate u_spine_gate (
     .clk       (clk),
-    .enable    (input_valid_q),
+    .enable    (block_q != '0),
     .scan_en   (scan_en),
     .gated_clk (spine_clk)
   );
@@ -99,7 +97,7 @@ module lsq_top_fill
     if (!rst_n) begin
       spine_valid_q <= '0;
     end else begin
-      spine_valid_q <= fill_block;
+      spine_valid_q <= block_q;
     end
   end
 

@@ -51,7 +51,8 @@ module lsq_top_miss
   logic [SLICES-1:0]                  hold_free_q;
   logic [SLICES-1:0]                  hold_take;
   logic [SLICES-1:0]                  hold_valid_d;
-  logic [SLICES-1:0]                  win;
+  logic [SLICES-1:0]                  win_q;
+  logic [SLICES-1:0]                  leaving;
   logic                               output_load;
   logic                               move;
 
@@ -79,7 +80,8 @@ module lsq_top_miss
     assign hold_q[s] = row_q;
   end
 
-  assign hold_valid_d = (hold_valid_q & ~(move ? win : '0)) | hold_take;
+  assign leaving      = move ? win_q : '0;
+  assign hold_valid_d = (hold_valid_q & ~leaving) | hold_take;
 
   // mreq_ready is the registered inverse of the valid bit
   always_ff @(posedge clk) begin
@@ -97,16 +99,32 @@ module lsq_top_miss
   // --------------------------------------------------------------------------
   // Round-robin arbiter
   // --------------------------------------------------------------------------
+  // The winner is picked a cycle ahead among the requests that stay held,
+  // and kept in one flop per slice, so the select reaches each holding row
+  // straight from a register. A request taken into an empty holding
+  // register therefore waits one cycle more before it can move. The picks
+  // for a cycle with and without a move are made side by side, so
+  // l1_req_ready only chooses between them.
 
   logic [SLICES-1:0]                  mask_q;
-  logic [SLICES-1:0]                  masked;
-  logic [SLICES-1:0]                  pool;
+  logic [SLICES-1:0]                  moved_mask;
+  logic [SLICES-1:0]                  moved_pick;
+  logic [SLICES-1:0]                  held_pick;
   logic                               any;
 
-  assign masked = hold_valid_q & mask_q;
-  assign pool   = (masked != '0) ? masked : hold_valid_q;
-  assign win    = pool & (~pool + SLICES'(1));
-  assign any    = hold_valid_q != '0;
+  function automatic logic [SLICES-1:0] round_robin(input logic [SLICES-1:0] request,
+                                                    input logic [SLICES-1:0] mask);
+    logic [SLICES-1:0] masked;
+    logic [SLICES-1:0] pool;
+    masked = request & mask;
+    pool = (masked != '0) ? masked : request;
+    return pool & (~pool + SLICES'(1));
+  endfunction
+
+  assign moved_mask = ~((win_q << 1) - SLICES'(1));
+  assign moved_pick = round_robin(hold_valid_q & ~win_q, moved_mask);
+  assign held_pick  = round_robin(hold_valid_q, mask_q);
+  assign any        = win_q != '0;
 
   // l1_req_ready drives the hold enable of the output register directly
   assign output_load = !l1_req_valid || l1_req_ready;
@@ -115,8 +133,12 @@ module lsq_top_miss
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_q <= '0;
+      win_q  <= '0;
     end else if (move) begin
-      mask_q <= ~((win << 1) - SLICES'(1));
+      mask_q <= moved_mask;
+      win_q  <= moved_pick;
+    end else begin
+      win_q  <= held_pick;
     end
   end
 
@@ -132,7 +154,7 @@ module lsq_top_miss
   always_comb begin
     selected = '0;
     for (int s = 0; s < SLICES; s++) begin
-      selected = selected | (win[s] ? hold_q[s] : '0);
+      selected = selected | (win_q[s] ? hold_q[s] : '0);
     end
   end
 
@@ -186,5 +208,18 @@ module lsq_top_miss
 
   assign dack_valid = dack_valid_q;
   assign dack_entry = dack_entry_q;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((win_q & ~hold_valid_q) == '0)
+        else $error("miss winner %b points at an empty holding register", win_q);
+      assert ($onehot0(win_q))
+        else $error("more than one miss winner");
+    end
+  end
 
 endmodule

@@ -284,15 +284,17 @@ module lsq_top_order
 
   // The readiness of a refilled item is registered and patched in one cycle
   // later, which takes the second table lookup off the window registers.
+  // The placed group is held decoded, so the patch reaches the arbiter
+  // through one gate.
   logic                                            refill_ready_q;
-  logic [GROUP_BITS-1:0]                           refill_placed_group_q;
+  logic [GROUPS-1:0]                               refill_placed_group_q;
   logic [GROUPS-1:0]                               refill_head_patch;
   logic [GROUPS-1:0]                               refill_next_patch;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic patch;
-      patch = refill_placed_q && refill_ready_q && refill_placed_group_q == GROUP_BITS'(g);
+      patch = refill_placed_group_q[g] && refill_ready_q;
       refill_head_patch[g] = patch && refill_placed_head_q;
       refill_next_patch[g] = patch && !refill_placed_head_q;
     end
@@ -754,14 +756,15 @@ module lsq_top_order
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_head_q    <= '0;
-      slice_next_q    <= '0;
-      word_ready_q    <= '0;
-      fence_head_q    <= '0;
-      fence_next_q    <= '0;
-      fence_ready_q   <= '0;
-      refill_placed_q <= 1'b0;
-      append_placed_q <= 1'b0;
+      slice_head_q          <= '0;
+      slice_next_q          <= '0;
+      word_ready_q          <= '0;
+      fence_head_q          <= '0;
+      fence_next_q          <= '0;
+      fence_ready_q         <= '0;
+      refill_placed_q       <= 1'b0;
+      append_placed_q       <= 1'b0;
+      refill_placed_group_q <= '0;
     end else begin
       slice_head_q <= slice_head_now;
       slice_next_q <= slice_next_now;
@@ -781,13 +784,15 @@ module lsq_top_order
       end
       refill_placed_q <= refill_valid_q;
       append_placed_q <= append_valid;
+      for (int g = 0; g < GROUPS; g++) begin
+        refill_placed_group_q[g] <= refill_valid_q && refill_group_q == GROUP_BITS'(g);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     refill_placed_head_q  <= refill_popped;
     refill_placed_item_q  <= refill_item;
-    refill_placed_group_q <= refill_group_q;
     refill_ready_q        <= refill_ready;
     append_placed_item_q  <= append_item;
     append_placed_group_q <= append_group;
