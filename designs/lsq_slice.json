@@ -92,7 +92,8 @@
       "+test=directed +seed=1",
       "+test=bist +seed=1",
       "+test=bist_fault +sram_fault +seed=1",
-      "+test=reset +seed=1"
+      "+test=reset +seed=1",
+      "+test=entries +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

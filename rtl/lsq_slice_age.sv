@@ -59,6 +59,16 @@ module lsq_slice_age
     end
   end
 
-  a_newest_row: assert property (@(posedge clk) disable iff (!rst_n) !newest_bad);
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_newest_row: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !newest_bad);
 
 endmodule

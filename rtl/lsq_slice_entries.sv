@@ -340,17 +340,27 @@ module lsq_slice_entries
     assign fence_reported[i] = valid[i] && kind[i][1] && (state[i] == ST_READY);
   end
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     alloc_valid |-> ((alloc_hit & ~valid) != '0));
-  a_grant_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  a_grant_ready: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (grant_valid && !grant_staged) |-> ((grant_hit & word_ready) != '0));
-  a_fill_sent: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_sent: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     fill_valid |-> ((fill_hit & load_sent) != '0));
-  a_dack_drained: assert property (@(posedge clk) disable iff (!rst_n)
+  a_dack_drained: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     dack_last |-> ((dack_hit & store_drained) != '0));
-  a_release_done: assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_done: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     release_valid |-> ((release_hit & fence_reported) != '0));
-  a_take_onehot: assert property (@(posedge clk) disable iff (!rst_n)
+  a_take_onehot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     ((miss_take | drain_take) & ((miss_take | drain_take) - ENTRIES'(1))) == '0);
 
 endmodule

@@ -220,9 +220,19 @@ module lsq_slice_forward
     end
   end
 
-  a_staged_grant_window: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_staged_grant_window: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     staged_grant |-> (stage_valid && offer_last));
-  a_land_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_land_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     fwd_land |-> !stage_valid);
 
 endmodule

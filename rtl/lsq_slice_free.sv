@@ -47,7 +47,17 @@ module lsq_slice_free
   end
 
   // An entry is dispatched again only after its report
-  a_alloc_reported: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_alloc_reported: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     alloc_valid |-> !pending[alloc_entry]);
 
 endmodule

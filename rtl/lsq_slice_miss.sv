@@ -166,7 +166,7 @@ module lsq_slice_miss
   end
 
   // Address and mask at the take, data when it arrives
-  assign head_enable = miss_go || drain_go;
+  assign head_enable = miss_go || drain_go || !rst_n;
   assign data_enable = miss_go || drain_land;
 
   lsq_clock_gate u_head_gate (
@@ -183,8 +183,16 @@ module lsq_slice_miss
     .gated_clk (data_clk)
   );
 
+  // mreq_write is reset, so the request kind is never unknown after reset
   always_ff @(posedge head_clk) begin
-    mreq_write <= drain_try;
+    if (!rst_n) begin
+      mreq_write <= 1'b0;
+    end else begin
+      mreq_write <= drain_try;
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
     mreq_entry <= drain_try ? drain_addr : miss_next_index;
     mreq_addr  <= take_addr;
     mreq_mask  <= take_mask;
@@ -194,7 +202,17 @@ module lsq_slice_miss
     mreq_data <= drain_land ? store_rdata : '0;
   end
 
-  a_land_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_land_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     drain_land |-> !mreq_valid);
 
 endmodule

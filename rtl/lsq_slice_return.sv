@@ -220,11 +220,21 @@ module lsq_slice_return
     end
   end
 
-  a_one_word: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_one_word: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(read_valid && staged_grant));
-  a_staged_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_staged_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     staged_grant |-> (grant_entry == stage_entry));
-  a_fill_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_apart: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(fill_valid && grant_read));
 
 endmodule

@@ -64,9 +64,19 @@ module lsq_slice_select
     .index  (resolve_source_index)
   );
 
-  a_source_onehot: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_source_onehot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     resolve_valid |-> ((resolve_source & (resolve_source - ENTRIES'(1))) == '0));
-  a_source_found: assert property (@(posedge clk) disable iff (!rst_n)
+  a_source_found: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (resolve_valid && (match_q != '0)) |-> (resolve_source != '0));
 
 endmodule

@@ -847,8 +847,18 @@ module lsq_top
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_on) begin
       assert ((fill_valid & grant_valid & ~{SLICES{grant_staged}}) == '0)
         else $error("fill and SRAM grant to one slice in one cycle");
     end

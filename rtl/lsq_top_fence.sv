@@ -147,8 +147,18 @@ module lsq_top_fence
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       for (int s = 0; s < SLICES; s++) begin
         if (fdone_valid[s]) begin
           assert (!done_q[fdone_entry[s]][s])

@@ -393,8 +393,18 @@ module lsq_top_ingress
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       if (fire && (is_load || is_store)) begin
         assert (free_q[hash][slice_index])
           else $error("entry %0d of slice %0d assigned while not free", slice_index, hash);

@@ -160,13 +160,24 @@ module lsq_top_miss
 
   lsq_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (move),
+    .enable    (move || !port_rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
     output_q <= selected;
+  end
+
+  // The request kind is reset, so l1_req_write is never unknown after reset
+  logic output_write_q;
+
+  always_ff @(posedge output_clk) begin
+    if (!port_rst_n) begin
+      output_write_q <= 1'b0;
+    end else begin
+      output_write_q <= selected.write;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -178,7 +189,7 @@ module lsq_top_miss
   end
 
   assign l1_req_valid = output_valid_q;
-  assign l1_req_write = output_q.write;
+  assign l1_req_write = output_write_q;
   assign l1_req_id    = output_q.id;
   assign l1_req_addr  = output_q.addr;
   assign l1_req_mask  = output_q.mask;
@@ -192,7 +203,7 @@ module lsq_top_miss
   logic [ENTRY_BITS-1:0]              dack_entry_q;
   logic                               drain_accepted;
 
-  assign drain_accepted = output_valid_q && l1_req_ready && output_q.write;
+  assign drain_accepted = output_valid_q && l1_req_ready && output_write_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,8 +224,18 @@ module lsq_top_miss
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert ((win_q & ~hold_valid_q) == '0)
         else $error("miss winner %b points at an empty holding register", win_q);
       assert ($onehot0(win_q))

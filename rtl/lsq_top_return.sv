@@ -157,13 +157,24 @@ module lsq_top_return
   // hold enable straight from ret_ready
   lsq_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (output_load && (spine_valid_q || !fifo_empty)),
+    .enable    ((output_load && (spine_valid_q || !fifo_empty)) || !port_rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
     output_q <= fifo_empty ? spine_q : fifo_head;
+  end
+
+  // The return kind is reset, so ret_kind is never unknown after reset
+  logic [1:0] output_kind_q;
+
+  always_ff @(posedge output_clk) begin
+    if (!port_rst_n) begin
+      output_kind_q <= RET_LOAD;
+    end else begin
+      output_kind_q <= fifo_empty ? spine_q.kind : fifo_head.kind;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -175,7 +186,7 @@ module lsq_top_return
   end
 
   assign ret_valid     = output_valid_q;
-  assign ret_kind      = output_q.kind;
+  assign ret_kind      = output_kind_q;
   assign ret_data      = output_q.data;
   assign ret_group     = output_q.group;
   assign ret_tag       = output_q.tag;
@@ -185,8 +196,18 @@ module lsq_top_return
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start at the first reset, so that a random or unknown start
+  // state is not judged. Only the assertions read this flag.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert ($onehot0({top_valid, rdata_valid}))
         else $error("more than one word on the merged return bus");
       assert (!(push && count_q == (POINTER_BITS + 1)'(DEPTH)))

@@ -51,6 +51,7 @@ module lsq_l1_model
   logic            rsp_valid_q  = 1'b0;
   int unsigned     burst_left   = 0;
   longint unsigned shown_fills  = 0;
+  int              shown_index  = 0;
 
   // The partner is reset with core_rst_n, asynchronously
   assign l1_req_ready = ready_q & rst_n;
@@ -113,7 +114,7 @@ module lsq_l1_model
 
       if (l1_rsp_valid && l1_rsp_ready) begin
         outstanding[l1_rsp_id] = 1'b0;
-        void'(responses.pop_front());
+        responses.delete(shown_index);
         fill_count++;
       end
     end
@@ -137,13 +138,22 @@ module lsq_l1_model
       rsp_valid_q = 1'b0;
     end
 
-    // Payload is scrambled while no fill is shown
+    // The read due first is answered first, so reads accepted under a long
+    // latency are overtaken by later ones under a short latency. Payload is
+    // scrambled while no fill is shown.
     if (!rsp_valid_q) begin
-      if (rst_n && responses.size() != 0 && responses[0].due <= cycle && (next_random() % 100) >= gap_pct) begin
+      shown_index = 0;
+      foreach (responses[i]) begin
+        if (responses[i].due < responses[shown_index].due) begin
+          shown_index = i;
+        end
+      end
+      if (rst_n && responses.size() != 0 && responses[shown_index].due <= cycle &&
+          (next_random() % 100) >= gap_pct) begin
         rsp_valid_q = 1'b1;
         shown_fills = fill_count;
-        l1_rsp_id   = responses[0].id;
-        l1_rsp_data = responses[0].data;
+        l1_rsp_id   = responses[shown_index].id;
+        l1_rsp_data = responses[shown_index].data;
       end else begin
         l1_rsp_id   = ID_BITS'(next_random());
         l1_rsp_data = {4{next_random()}};

@@ -24,6 +24,12 @@ module lsq_tb;
   localparam int PHASE_ACCESSES    = 500;
   localparam int HOT_PAIRS         = 150;
   localparam int HOT_DRAIN_LIMIT   = 48;
+  localparam int FREE_MARGIN       = 12;
+  localparam int FENCE_HOLD        = 60;
+  localparam int OVERLAP_SETUP     = 400;
+  localparam int REUSE_TRIAL_CYCLES = 100;
+  // Fillers outlast the issue of themselves and of the stores behind them
+  localparam int FILLER_LATENCY    = SLICES * ENTRIES + 100;
   localparam int IDLE_TIMEOUT      = 6000;
   localparam int PROGRESS_TIMEOUT  = 6000;
   localparam int EDGE_LIMIT        = 400000;
@@ -166,6 +172,9 @@ module lsq_tb;
   logic [TEX_BITS-1:0] tex_newer    = '0;
   longint unsigned tex_beats        = 0;
 
+  // L1 ids seen on the link, by direction and sector
+  logic [ID_BITS-1:0] link_id [logic [SECTOR_BITS:0]];
+
   // Measurements
   bit              measure_accepts  = 1'b0;
   bit              measure_returns  = 1'b0;
@@ -213,6 +222,17 @@ module lsq_tb;
 
   function automatic logic [SECTOR_BITS-1:0] fresh_sector();
     return SECTOR_BITS'(xorshift(stimulus_state));
+  endfunction
+
+  function automatic logic [SLICE_BITS-1:0] slice_of(logic [SECTOR_BITS-1:0] sector);
+    return sector[2:0] ^ sector[5:3] ^ sector[8:6] ^ sector[11:9];
+  endfunction
+
+  function automatic logic [SECTOR_BITS-1:0] slice_sector(logic [SLICE_BITS-1:0] slice);
+    logic [SECTOR_BITS-1:0] sector;
+    sector      = fresh_sector();
+    sector[2:0] = sector[2:0] ^ slice_of(sector) ^ slice;
+    return sector;
   endfunction
 
   function automatic logic [ADDR_BITS-1:0] sector_addr(logic [SECTOR_BITS-1:0] sector);
@@ -418,6 +438,7 @@ module lsq_tb;
         end
         if (l1_req_valid && l1_req_ready) begin
           model.l1_accepted(l1_req_write, l1_req_addr, l1_req_mask, l1_req_data);
+          link_id[{l1_req_write, l1_req_addr}] = l1_req_id;
           last_progress = edge_count;
         end
         l1_stalled = l1_req_valid && !l1_req_ready;
@@ -1244,6 +1265,235 @@ module lsq_tb;
   endtask
 
   // ==========================================================================
+  // Run: entry allocation
+  // ==========================================================================
+  function automatic void check_link_id(bit write, logic [SECTOR_BITS-1:0] sector, logic [SLICE_BITS-1:0] slice,
+                                        int entry);
+    if (!link_id.exists({write, sector})) begin
+      fail($sformatf("no L1 %s seen for sector %h", write ? "write" : "read", sector));
+    end else if (link_id[{write, sector}] !== {slice, ENTRY_BITS'(entry)}) begin
+      fail($sformatf("L1 %s of sector %h carries id %h, expected slice %0d entry %0d (lowest free entry)",
+                     write ? "write" : "read", sector, link_id[{write, sector}], slice, entry));
+    end
+  endfunction
+
+  // With the L1 stalled nothing completes, so the stores of a round take
+  // entries 0 upward. Loads forwarded from them follow. Every entry must be
+  // free again shortly after the round has completed, or the next round's
+  // ids move up.
+  task automatic entries_lowest_free(logic [SLICE_BITS-1:0] slice, int stores, int loads, int hold = 0);
+    logic [SECTOR_BITS-1:0] sectors [$];
+    logic [MASK_BITS-1:0]   masks [$];
+    int                     pick;
+
+    hold_l1(1'b1);
+    for (int i = 0; i < stores; i++) begin
+      sectors.push_back(slice_sector(slice));
+      masks.push_back(random_mask());
+      store(sectors[i], masks[i], random_group());
+    end
+    for (int i = 0; i < loads; i++) begin
+      pick = urand(stores);
+      load(sectors[pick], subset_mask(masks[pick]), random_group());
+    end
+    wait_cycles(hold);
+    hold_l1(1'b0);
+    wait_idle();
+    for (int i = 0; i < stores; i++) begin
+      check_link_id(1'b1, sectors[i], slice, i);
+    end
+    wait_cycles(FREE_MARGIN);
+  endtask
+
+  // The slice is filled so that a store lands in its last entry, kept
+  // undrained by a fence of its group. A partly covered load of another
+  // group must wait for that store and read its bytes from the L1.
+  task automatic entries_last_store(logic [SLICE_BITS-1:0] slice);
+    logic [SECTOR_BITS-1:0] sector;
+    logic [GROUP_BITS-1:0]  group;
+
+    set_l1(FENCE_HOLD, 100, 1'b0, 0);
+    group  = random_group();
+    sector = slice_sector(slice);
+    hold_l1(1'b1);
+
+    // Entry 0, then entry 1 in every slice
+    load(slice_sector(slice), random_mask(), group);
+    fence(urand(2) == 0, group);
+
+    for (int i = 2; i < ENTRIES - 1; i++) begin
+      store(slice_sector(slice), random_mask(), group + 6'd1);
+    end
+    store(sector, 32'h0000_FFFF, group);
+    hold_l1(1'b0);
+    load(sector, 32'hFFFF_FFFF, group + 6'd1);
+    wait_idle();
+    check_link_id(1'b1, sector, slice, ENTRIES - 1);
+    set_l1(12, 100, 1'b0, 0);
+    wait_cycles(FREE_MARGIN);
+  endtask
+
+  // Waits until the L1 has accepted reads beyond the given count, so that a
+  // latency set afterwards applies only to later reads
+  task automatic wait_reads(longint unsigned count);
+    while (u_l1.read_count <= count) begin
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+  endtask
+
+  // Single-byte loads, each covered by one undrained store, must take that
+  // store's byte. The stores are kept undrained by a fence of their group
+  // that waits for slow misses, and every byte of every entry that holds one
+  // is probed in all slices at once. In the first window the stores take
+  // entries 2 upward and the loads the entries above them. In the second,
+  // short misses hold the low entries while the stores take the high ones,
+  // and the loads follow once the misses have returned.
+  task automatic entries_byte_overlap();
+    logic [SECTOR_BITS-1:0] sectors [SLICES][$];
+    logic [GROUP_BITS-1:0]  group;
+    longint unsigned        reads_before;
+    int                     low_stores;
+    int                     stores;
+    int                     probes;
+
+    low_stores = (ENTRIES - 2) / 2;
+    for (int window = 0; window < 2; window++) begin
+      group  = random_group();
+      stores = window == 0 ? low_stores : ENTRIES - 2 - low_stores;
+      probes = SLICES * stores * MASK_BITS;
+
+      // Entry 0 of every slice misses slowly, and the fence takes entry 1.
+      // The miss is given three cycles for every two probes, half again the
+      // measured rate of about one probe per cycle.
+      set_l1(OVERLAP_SETUP + 3 * probes / 2, 100, 1'b0, 0);
+      reads_before = u_l1.read_count;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        load(slice_sector(SLICE_BITS'(slice)), random_mask(), group);
+      end
+      fence(urand(2) == 0, group);
+      wait_reads(reads_before + SLICES - 1);
+
+      if (window == 1) begin
+        set_l1(FILLER_LATENCY, 100, 1'b0, 0);
+        for (int i = 0; i < low_stores; i++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            load(slice_sector(SLICE_BITS'(slice)), random_mask(), group + 6'd1);
+          end
+        end
+      end
+
+      for (int i = 0; i < stores; i++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          sectors[slice].push_back(slice_sector(SLICE_BITS'(slice)));
+          store(sectors[slice][i], '1, group);
+        end
+      end
+
+      if (window == 1) begin
+        wait_reads(reads_before + SLICES * (1 + low_stores) - 1);
+      end
+      reads_before = u_l1.read_count;
+      for (int b = 0; b < MASK_BITS; b++) begin
+        for (int i = 0; i < stores; i++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            load(sectors[slice][i], 32'h1 << b, group + 6'(2 + slice));
+          end
+        end
+      end
+      while (model.returned_loads != model.load_count) begin
+        @(posedge core_clk);
+      end
+      if (u_l1.read_count != reads_before) begin
+        fail($sformatf("%0d single-byte loads covered by undrained stores sent %0d L1 reads", probes,
+                       u_l1.read_count - reads_before));
+      end
+
+      wait_idle();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        foreach (sectors[slice][i]) begin
+          check_link_id(1'b1, sectors[slice][i], SLICE_BITS'(slice), 2 + (window == 0 ? 0 : low_stores) + i);
+        end
+        sectors[slice].delete();
+      end
+      wait_cycles(FREE_MARGIN);
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // A store whose drain is accepted while forward reads from it still wait
+  // must keep its entry until they have finished. Each trial puts the store
+  // in the next entry, forwards several loads from it and then keeps the
+  // store-data SRAM busy with a stream of store writes while it drains, so
+  // that a store given its entry too early would overwrite the data first.
+  // The entries below are held by loads behind a fence, one more for every
+  // trial.
+  task automatic entries_forward_reuse(logic [SLICE_BITS-1:0] slice, int loads, int stream);
+    logic [SECTOR_BITS-1:0] sector;
+    logic [GROUP_BITS-1:0]  group;
+    longint unsigned        reads_before;
+    longint unsigned        held;
+    int                     trials;
+
+    trials = ENTRIES - 2 - loads - stream;
+    group  = random_group();
+    set_l1(OVERLAP_SETUP + REUSE_TRIAL_CYCLES * trials, 100, 1'b0, 0);
+    reads_before = u_l1.read_count;
+    load(slice_sector(slice), random_mask(), group);
+    fence(1'b0, group);
+    wait_reads(reads_before);
+    set_l1(4, 100, 1'b0, 0);
+
+    // The slow miss and the loads behind the fence stay outstanding
+    held = 1;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      sector = slice_sector(slice);
+      store(sector, '1, group + 6'd1);
+      for (int i = 0; i < loads; i++) begin
+        load(sector, random_mask(), group + 6'd2);
+      end
+      for (int i = 0; i < stream; i++) begin
+        store(slice_sector(slice), random_mask(), group + 6'd3);
+      end
+      while (model.stores.size() != 0 || model.load_count - model.returned_loads != held) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(FREE_MARGIN);
+
+      // The store's entry goes to a load held by the fence
+      load(slice_sector(slice), random_mask(), group);
+      held++;
+    end
+    wait_idle();
+    wait_cycles(FREE_MARGIN);
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  task automatic run_entries();
+    set_return(100, 1'b0);
+    set_l1(12, 100, 1'b0, 0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      entries_lowest_free(SLICE_BITS'(slice), 1, 0);
+      entries_lowest_free(SLICE_BITS'(slice), 4, 2);
+      entries_lowest_free(SLICE_BITS'(slice), 6, 3);
+      entries_last_store(SLICE_BITS'(slice));
+      entries_lowest_free(SLICE_BITS'(slice), ENTRIES, 0);
+      entries_lowest_free(SLICE_BITS'(slice), 5, 4);
+      entries_lowest_free(SLICE_BITS'(slice), ENTRIES, 0);
+    end
+
+    // Full rounds back to back, each stalled 8 cycles longer than the one
+    // before, so that an entry freed late is met at varied distances
+    for (int hold = 0; hold < 64; hold += 8) begin
+      entries_lowest_free(3'd0, ENTRIES, 0, hold);
+    end
+    entries_forward_reuse(3'd0, 6, 16);
+    entries_forward_reuse(3'd0, 3, 12);
+    entries_byte_overlap();
+  endtask
+
+  // ==========================================================================
   // Runs: BIST
   // ==========================================================================
   task automatic run_bist();
@@ -1405,6 +1655,7 @@ module lsq_tb;
       "bist":       run_bist();
       "bist_fault": run_bist_fault();
       "reset":      run_reset();
+      "entries":    run_entries();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
