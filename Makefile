@@ -33,7 +33,17 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
 CORNERS   := SS TT FF
+CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+# The kit ships the SRAM without a layout, only its LEF.
+EMPTY_GDS_CELLS := fakeram7_64x256
 DONT_USE  := *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+# The SRAM's only view, renamed for the fast corner of a two-corner session
+FAST_MACRO_LIB := $(BUILD)/kit/fakeram7_64x256_FF.lib
+
+$(FAST_MACRO_LIB): $(MACRO_LIB)
+	@mkdir -p $(@D)
+	sed 's/^library *( *fakeram7_64x256 *)/library (fakeram7_64x256_FF)/' $< > $@
 
 export PLATFORM TECH_LEF CELL_LEFS
 export MACRO_LEFS := $(MACRO_LEF)
@@ -47,7 +57,7 @@ PACKAGE     := rtl/lsq_pkg.sv
 WRAPPERS    := rtl/lsq_clock_gate.sv rtl/lsq_sram_64x256.sv rtl/lsq_sync.sv
 SLICE_RTL   := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/lsq_slice*.sv))
 TOP_RTL     := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/lsq_slice*.sv rtl/lsq_top*.sv))
-COMMON_TCL  := flow/common/kit.tcl flow/common/scan.tcl
+COMMON_TCL  := flow/common/kit.tcl flow/common/scan.tcl flow/common/blocks.tcl flow/common/stage.tcl
 
 lsq_slice_RTL       := $(SLICE_RTL)
 lsq_slice_BOXES     :=
@@ -56,7 +66,10 @@ lsq_top_BOXES       := lsq_slice
 # A level's views of its hardened blocks serve synthesis as well as layout,
 # so the paths into and out of the slices are timed from the start.
 lsq_slice_VIEWS     :=
-lsq_top_VIEWS       := $(BUILD)/lsq_slice/lsq_slice.lef $(BUILD)/lsq_slice/lsq_slice_SS.lib
+lsq_top_VIEWS       := $(BUILD)/lsq_slice/lsq_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/lsq_slice/lsq_slice_$(corner).lib)
+# Layouts of the hardened blocks, merged into the level's GDS
+lsq_slice_GDS       :=
+lsq_top_GDS         := $(BUILD)/lsq_slice/final.gds
 
 # --------------------------------------------------------------
 # Content stamps
@@ -77,6 +90,14 @@ FORCE:
 # --------------------------------------------------------------
 # Stages of one level
 # --------------------------------------------------------------
+
+# One layout stage of a level. Its script is the level's own, or else
+# the common one.
+define run_stage
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LIBS="$(call cell_libs,SS)" PNR_DONT_USE="$(DONT_USE)" \
+	$(if $(FAST_LIBS),FAST_CELL_LIBS="$(FAST_LIBS)" FAST_MACRO_LIBS=$(FAST_MACRO_LIB)) \
+	$(RUN_PNR) $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+endef
 
 define level_stages
 
@@ -103,13 +124,62 @@ $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb $($(1)_VIEWS) flow/$(1)/place.tcl
                          $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
 	$$(call stamp,$(call cell_libs,SS) $(DONT_USE))
 
+# From the clock tree on, each stage loads the fast corner too and
+# restarts from the database of the stage before.
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $($(1)_VIEWS) flow/common/cts.tcl flow/$(1)/settings.tcl \
+                       $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
+	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
+
+$(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb $($(1)_VIEWS) flow/common/grt.tcl flow/$(1)/settings.tcl \
+                       $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
+	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb $($(1)_VIEWS) flow/common/route.tcl flow/$(1)/settings.tcl \
+                         $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
+	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
+
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb $($(1)_VIEWS) flow/common/eco.tcl flow/$(1)/settings.tcl \
+                       $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
+	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
+
+$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $($(1)_VIEWS) flow/common/finish.tcl flow/$(1)/settings.tcl \
+                          $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
+	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
+
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 $(BUILD)/$(1)/pdn.odb:       $(BUILD)/$(1)/pdn.sum
 $(BUILD)/$(1)/place.odb:     $(BUILD)/$(1)/place.sum
+$(BUILD)/$(1)/cts.odb:       $(BUILD)/$(1)/cts.sum
+$(BUILD)/$(1)/grt.odb:       $(BUILD)/$(1)/grt.sum
+$(BUILD)/$(1)/route.odb:     $(BUILD)/$(1)/route.sum
+$(BUILD)/$(1)/eco.odb:       $(BUILD)/$(1)/eco.sum
+
+LATE_STAGES_$(1) := $(addprefix $(BUILD)/$(1)/,cts.odb grt.odb route.odb eco.odb final.odb)
+$$(LATE_STAGES_$(1)): private FAST_LIBS = $(call cell_libs,FF)
+$$(LATE_STAGES_$(1)): $(FAST_MACRO_LIB)
 
 $(BUILD)/$(1)/%.odb:
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LIBS="$(call cell_libs,SS)" PNR_DONT_USE="$(DONT_USE)" \
-	$(RUN_PNR) flow/$(1)/$$*.tcl 2>&1 | tee $(BUILD)/$(1)/$$*.log
+	$$(call run_stage,$(1),$$*)
+
+# The finish stage writes the hand-off netlist, DEF, constraints and
+# parasitics beside its database.
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.sum
+	$$(call run_stage,$(1),finish)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+	@test -f $$@
+
+# The GDS holds the routed level with the cells' and blocks' own layouts.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $($(1)_VIEWS) $($(1)_GDS) flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final.def \
+	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(filter %.lef,$($(1)_VIEWS))" \
+	    -rd gds_files="$(CELL_GDS) $($(1)_GDS)" -rd empty_cells="$(EMPTY_GDS_CELLS)" \
+	    -rd out_file=$$@ 2>&1 | tee $(BUILD)/$(1)/gds.log
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def $($(1)_VIEWS) flow/common/picture.tcl
+	LEVEL=$(1) LAYOUT_DEF=$(BUILD)/$(1)/final.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_init -no_splash flow/common/picture.tcl 2>&1 | tee $(BUILD)/$(1)/picture_final.log
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $($(1)_VIEWS) flow/common/picture.tcl
 	LEVEL=$(1) LAYOUT_DEF=$(BUILD)/$(1)/place.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
@@ -124,21 +194,24 @@ $(foreach level,lsq_slice lsq_top,$(eval $(call level_stages,$(level))))
 # --------------------------------------------------------------
 
 # Each corner's timing view is written in a session of its own, from the
-# functional constraints without the driving cell, which would otherwise
-# be counted into every arc.
-ABSTRACT_DIR := $(BUILD)/lsq_slice
+# routed slice and its extracted parasitics, under the functional
+# constraints without the driving cell, which would otherwise be counted
+# into every arc. ABSTRACT_FROM=place gives early views of a placed slice.
+ABSTRACT_DIR  := $(BUILD)/lsq_slice
+ABSTRACT_FROM ?= final
 
 $(ABSTRACT_DIR)/abstract.sdc: constraints/lsq_slice_func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(ABSTRACT_DIR)/abstract.sum: $(ABSTRACT_DIR)/place.odb $(ABSTRACT_DIR)/abstract.sdc flow/common/abstract.tcl FORCE
-	$(call stamp,$(foreach corner,$(CORNERS),$(call cell_libs,$(corner))))
+$(ABSTRACT_DIR)/abstract.sum: $(ABSTRACT_DIR)/$(ABSTRACT_FROM).odb $(ABSTRACT_DIR)/abstract.sdc \
+                              flow/common/abstract.tcl flow/common/kit.tcl FORCE
+	$(call stamp,$(foreach corner,$(CORNERS),$(call cell_libs,$(corner))) $(ABSTRACT_FROM))
 
 $(ABSTRACT_DIR)/lsq_slice.lef: $(ABSTRACT_DIR)/abstract.sum
 	$(foreach corner,$(CORNERS),\
 	LEVEL=lsq_slice BUILD_DIR=$(ABSTRACT_DIR) CORNER=$(corner) CELL_LIBS="$(call cell_libs,$(corner))" \
-	PNR_DONT_USE="$(DONT_USE)" ABSTRACT_SDC=$(ABSTRACT_DIR)/abstract.sdc ABSTRACT_FROM=place \
+	PNR_DONT_USE="$(DONT_USE)" ABSTRACT_SDC=$(ABSTRACT_DIR)/abstract.sdc ABSTRACT_FROM=$(ABSTRACT_FROM) \
 	$(RUN_PNR) flow/common/abstract.tcl 2>&1 | tee $(ABSTRACT_DIR)/abstract_$(corner).log;)
 
 $(ABSTRACT_DIR)/lsq_slice_SS.lib $(ABSTRACT_DIR)/lsq_slice_TT.lib $(ABSTRACT_DIR)/lsq_slice_FF.lib: $(ABSTRACT_DIR)/lsq_slice.lef
@@ -148,28 +221,37 @@ $(ABSTRACT_DIR)/lsq_slice_SS.lib $(ABSTRACT_DIR)/lsq_slice_TT.lib $(ABSTRACT_DIR
 # Targets
 # --------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place picture abstract check slice top versions
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views picture abstract check slice top versions
 
 synth:     $(BUILD)/$(LEVEL)/synth.v
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 pdn:       $(BUILD)/$(LEVEL)/pdn.odb
 place:     $(BUILD)/$(LEVEL)/place.odb $(BUILD)/$(LEVEL)/place.png
+cts:       $(BUILD)/$(LEVEL)/cts.odb
+grt:       $(BUILD)/$(LEVEL)/grt.odb
+route:     $(BUILD)/$(LEVEL)/route.odb
+eco:       $(BUILD)/$(LEVEL)/eco.odb
+finish:    $(BUILD)/$(LEVEL)/final.odb $(BUILD)/$(LEVEL)/final.png
+gds:       $(BUILD)/$(LEVEL)/final.gds
 picture:   $(BUILD)/$(LEVEL)/place.png
 abstract:  $(ABSTRACT_DIR)/lsq_slice.lef
+
+# Hand-off views of a level: GDS, netlist, DEF, parasitics and
+# constraints, and for the slice its LEF and a Liberty view per corner
+views: gds $(addprefix $(BUILD)/$(LEVEL)/final.,v def spef sdc) $(if $(filter lsq_slice,$(LEVEL)),abstract)
 
 # Floorplan and scan targets on the placed level
 check: $(BUILD)/$(LEVEL)/place.odb
 	LEVEL=$(LEVEL) CHECK_DESIGN=$(BUILD)/$(LEVEL)/place.odb CELL_LIBS="$(call cell_libs,SS)" \
 	PNR_DONT_USE="$(DONT_USE)" $(RUN_PNR) scripts/check_floorplan.tcl
 
+# The views come before the floorplan checks, so that a failed check
+# still leaves the slice's views for the top.
 slice:
-	$(MAKE) LEVEL=lsq_slice place abstract check
-
-# The top runs the stages whose scripts exist so far.
-TOP_STAGES := synth $(foreach stage,floorplan pdn place,$(if $(wildcard flow/lsq_top/$(stage).tcl),$(stage)))
+	$(MAKE) LEVEL=lsq_slice views check
 
 top:
-	$(MAKE) LEVEL=lsq_top $(TOP_STAGES) $(if $(filter place,$(TOP_STAGES)),check)
+	$(MAKE) LEVEL=lsq_top views check
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -179,14 +261,19 @@ versions:
 # --------------------------------------------------------------
 
 # The top's die is derived in flow/lsq_top/floorplan.tcl: two columns of
-# slices beside a 60 um spine and its channels, twice as wide as tall.
-TOP_DIE    := 583.2 291.6
+# slices beside a 63 um spine and its channels, twice as wide as tall.
+# The sign-off takes each bump's feed points from the map, along its strap
+# under the whole pad. The pads are taken as half the pitch across.
+TOP_DIE    := 515.70 257.85
 BUMP_PITCH := 50
+BUMP_PAD   := 25
 
 .PHONY: bumps
 bumps:
 	tclsh power/make_bumps.tcl $(TOP_DIE) $(BUMP_PITCH) > power/bumps.csv
+	tclsh power/make_sources.tcl power/bumps.csv $(BUMP_PAD) > signoff/lsq_top.power.toml
 include tools/equiv.mk
+include tools/sim.mk
 
 # --------------------------------------------------------------
 # Continuous integration
@@ -208,9 +295,15 @@ ci-function:
 	signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/ci-$(level)-function;)
 
+# The slice runs to its GDS and views, which fails on a router violation,
+# an unrouted net, an unconstrained endpoint or an unconnected supply pin.
+# The top's global route still overflows in the spine, so CI takes it as
+# far as the clock tree until it first routes. CI_TOP_GOAL is then views.
+CI_TOP_GOAL ?= cts
+
 ci-flow:
 	$(MAKE) slice
-	$(MAKE) top
+	$(MAKE) LEVEL=lsq_top $(CI_TOP_GOAL) check
 
 ci-equiv: ci-flow
 	$(foreach level,$(LEVELS),$(MAKE) equiv LEVEL=$(level);)
@@ -224,6 +317,92 @@ ci-slack: ci-flow
 	$(foreach level,$(LEVELS),\
 	python3 scripts/check_pending.py $(level) $(BUILD)/$(level)/place_summary_grt.rpt signoff/pending;)
 
+# Scan shift and four-state reset simulations of both levels' last
+# netlists, outside CI
+.PHONY: netlist-sims
+netlist-sims:
+	$(foreach level,$(LEVELS),$(MAKE) scan_shift reset_x LEVEL=$(level);)
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model OUT=$(abspath $(BUILD))/model
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+
+# Both levels are rebuilt from empty folders and judged by the sign-off
+# command, the slice first, because the top's levels check reads the
+# slice's run. The project's own checks then read what the command wrote.
+# Every step runs even after another has failed, so that one run lists
+# all the work that is left.
+CHECK_OUT       := $(BUILD)/checks
+SIGNOFF_OUT      = $(BUILD)/signoff/$(1)
+SIGNOFF_NETLIST  = $(call SIGNOFF_OUT,$(1))/layout/final.v
+SIGNOFF_SPEF     = $(call SIGNOFF_OUT,$(1))/parasitics/$(2).spef
+ROUTED_DB        = $(BUILD)/$(1)/final.odb
+
+.PHONY: signoff own-checks flat-timing slvt-share ir-margin check-routed clock-slew
+
+signoff:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(foreach level,$(LEVELS),$(call SIGNOFF_OUT,$(level))) $(CHECK_OUT)
+	$(MAKE) slice
+	$(MAKE) top
+	@mkdir -p $(CHECK_OUT); failed=""; \
+	$(foreach level,$(LEVELS),\
+	signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(call SIGNOFF_OUT,$(level)) \
+	    2>&1 | tee $(CHECK_OUT)/signoff_$(level).log || failed="$$failed $(level)";) \
+	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
+	grep -h '^SIGNOFF' $(CHECK_OUT)/signoff_*.log || true; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed or is listed as pending"
+
+own-checks: flat-timing slvt-share ir-margin check-routed clock-slew
+
+# Flat timing of the top with every slice netlist and its parasitics, one
+# mode and corner in each session
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS FF
+FLAT_LEFS     = $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF)
+all_vt_libs   = $(foreach vt,LVT RVT SLVT,\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+flat-timing:
+	@mkdir -p $(CHECK_OUT); status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_LEFS="$(FLAT_LEFS)" \
+	FLAT_LIBS="$(call all_vt_libs,$(corner)) $(MACRO_LIB)" \
+	FLAT_TOP_NETLIST=$(call SIGNOFF_NETLIST,lsq_top) FLAT_TOP_SPEF=$(call SIGNOFF_SPEF,lsq_top,$(corner)) \
+	FLAT_BLOCK_NETLIST=$(call SIGNOFF_NETLIST,lsq_slice) FLAT_BLOCK_SPEF=$(call SIGNOFF_SPEF,lsq_slice,$(corner)) \
+	PENDING=signoff/pending $(RUN_PNR) scripts/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/flat_$(mode)_$(corner).log \
+	    || status=1;)) \
+	exit $$status
+
+slvt-share:
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/check_slvt.py $(level) $(call SIGNOFF_NETLIST,$(level)) signoff/pending \
+	    || status=1;) \
+	exit $$status
+
+ir-margin:
+	python3 scripts/check_ir.py $(call SIGNOFF_OUT,lsq_top) $(call SIGNOFF_OUT,lsq_slice) signoff/pending
+
+# Floorplan checks on the routed databases
+check-routed:
+	@status=0; \
+	$(foreach level,$(LEVELS),\
+	LEVEL=$(level) CHECK_STAGE=routed CHECK_DESIGN=$(call ROUTED_DB,$(level)) CELL_LIBS="$(call cell_libs,SS)" \
+	PNR_DONT_USE="$(DONT_USE)" $(RUN_PNR) scripts/check_floorplan.tcl || status=1;) \
+	exit $$status
+
+# The sign-off command judges clock slew against Liberty and the SDC. A
+# clock-path limit in the SDC would need a measurement of its own at every
+# corner and mode, which no script makes yet, so this fails until one does.
+clock-slew:
+	@if grep -l -e 'set_max_transition.*-clock_path' constraints/*.sdc; then \
+	  echo "clock-slew: these constraints limit clock-path slew, which no project check measures"; exit 1; fi
+	@echo "clock-slew: no constraints file limits clock-path slew"

@@ -732,26 +732,65 @@ east-west wiring passes over it on M6. Both SRAMs stand at the end of the slice 
 spine, each with a logic band in front of its pin edge, and the entry array fills the rest of
 the slice.
 
-The outline follows from the first synthesis and is fixed at RTL freeze. The inputs are the
-slice cell area Cs and the top cell area Ct from synthesis, the halo h, the texture channel
-width t, the plain channel width p and the core margin m. The slice area As, the slice width Ws
-and height Hs, the spine width Wp and the die width W and height H then follow from the
-equations below (lengths in um).
+The RTL is frozen at commit 32d173d. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and it is recorded in ``runs/``.
+
+The outline follows from synthesis and is fixed at RTL freeze. The inputs are the slice cell
+area Cs and the top cell area Ct, both with the scan flops swapped in (0.0729 um2 more a flop),
+and the SRAM keep-out K, the two SRAMs with their 2 um halos clipped to the slice core. The
+slice core Ws x Hs, the row pitch P of the slices, the spine width Wp and the die W x H then
+follow from the relations below (lengths in um). The slice die adds a margin of one row (0.27
+um) above and below its core, the plain channels p beside the spine and between slice rows are
+at most 12 um, and the rows of slices stand on a 0.192 um grid, where the M4 and M6 tracks of
+both levels coincide.
 
 ::
 
-   As = Cs / 0.62 + 2 (33.25 + 2h) (46.8 + 2h)
-   As = Ws Hs
-   H  = 4 Hs + 2 t + 2 m
-   Wp = Ct / (0.60 (H - 2 m))
-   W  = 2 Ws + 2 p + Wp + 2 m
-   W  = 2 H
+   Ws Hs = Cs / 0.62 + K
+   P     = 0.192 floor((Hs + 0.54 + 12) / 0.192)
+   H    >= 3 P + Hs + 0.54 + 2 x 0.27
+   Wp    = W - 2 (Ws + p)
+   Ct    = 0.60 Wp (H - 0.54)
+   W     = 2 H
 
-The solution is rounded up to whole rows (0.27 um) and sites (0.054 um). The slice height Hs
-must be at least 46.8 + 2h (50.8 um at a 2 um halo) for the upright SRAMs. If the utilization
-targets give a smaller height, the SRAM sets it and the slice utilization falls below 62%. The
-outline, the slice size and the channel widths are entered here and in the sign-off limits
-when they are fixed.
+The slice height Hs must be at least 46.8 + 2 (48.8 um with the SRAMs against the north edge)
+for the upright SRAMs. The solution is rounded to whole rows (0.27 um) and sites (0.054 um),
+and the slice width is taken one step wider where that brings the spine nearer 60%. The
+following table gives the inputs at the RTL freeze and the outline that they set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Quantity
+     - Value
+     - Source
+   * - Slice cells with scan flops, Cs
+     - 5,049 um2
+     - 4,480 um2 and 7,785 flops
+   * - SRAM keep-out in a slice, K
+     - 3,538 um2
+     - both SRAMs against the north edge
+   * - Top cells with scan flops, Ct
+     - 9,742 um2
+     - 8,510 um2 and 16,878 flops
+   * - Slice core
+     - 214.218 x 54.81 um
+     - 3,967 sites, 203 rows
+   * - Slice die
+     - 214.218 x 55.35 um (11,857 um2)
+     - starting utilization 61.5%
+   * - Slice row pitch, channel between rows
+     - 67.2 um, 11.85 um
+     - 350 steps of 0.192 um
+   * - Top die
+     - 515.70 x 257.85 um (132,973 um2)
+     - 2:1, long side east to west
+   * - Spine rows, channels beside the spine
+     - 63.288 um, 11.988 um
+     - starting utilization 59.8%
+
+The die size sets the bump map, which holds five rows of ten bumps, 25 for each rail.
 
 14 Power plan
 =============

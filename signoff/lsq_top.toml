@@ -3,7 +3,7 @@
 # Top-level sign-off configuration
 # --------------------------------------------------------------
 
-include = "signoff/lsq_top.limits.toml"
+include = ["signoff/lsq_top.limits.toml", "signoff/lsq_top.power.toml"]
 design  = "design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # ==============================================================
 # floorplan.tcl
-# Slice outline, SRAMs, taps, pins and scan swap
+# Slice outline, SRAMs, taps and scan swap
 # ==============================================================
 
 source flow/common/kit.tcl
@@ -16,22 +16,22 @@ read_sdc constraints/${design}_func.sdc
 # Outline
 # --------------------------------------------------------------
 
-# The first trial synthesis gave 6,594 um2 of cells beside the two SRAMs,
-# with 11,208 flops. The scan swap adds 0.073 um2 a flop, so 7,412 um2. At 62%
-# that needs 11,955 um2 of rows, and the SRAMs with their 2 um halos take
-# 2 x 37.25 x 50.8 = 3,785 um2 more, so the core is 15,740 um2.
+# At RTL freeze synthesis gave 4,480 um2 of cells beside the two SRAMs,
+# with 7,785 flops. The scan swap adds 0.0729 um2 a flop, so 5,049 um2,
+# which needs 8,143 um2 of rows at 62%. The SRAMs with their 2 um halos,
+# clipped to the core at the north edge, keep out 3,538 um2 more, so the
+# core is 11,681 um2.
 #
-# At the top the die is 2:1 and holds two columns of four slices beside a
-# 30 um spine with two 12 um channels, and two 12 um texture channels
-# across. With slice width w and height h: 2w + 54 = 2 (4h + 24), so
-# w = 4h - 3. Then w h = 15,740 gives h = 63.1 and w = 249.4, rounded up
-# to rows (0.27 um) and sites (0.054 um): a core of 249.48 x 63.18 um.
+# At the top the die is 2:1 and holds two columns of four slices beside the
+# spine, with plain channels under 12 um between the rows and beside the
+# spine. The spine takes the top's cells at 60%. Solving both together and
+# rounding to rows (0.27 um) and sites (0.054 um) gives a core of 203 rows
+# and 3,967 sites, 214.218 x 54.81 um, at 61.5%. The derivation and the
+# top's outline are in the specification, section 13.
 #
 # One row of margin above and below keeps the outer rails inside the
 # outline, so that slices abutting in a column do not overlap, and keeps
-# the rows on the M2 track pattern. The die is then 249.48 x 63.72 um.
-# The top's die becomes 557.76 x 278.88 um, with 58.8 um for the spine
-# and its channels, to stay 2:1.
+# the rows on the M2 track pattern. The die is then 214.218 x 55.35 um.
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $core_width $die_height] \
@@ -88,19 +88,6 @@ tapcell -distance $tap_distance \
     -endcap_master $tap_cell \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
-
-# --------------------------------------------------------------
-# Pins
-# --------------------------------------------------------------
-
-# Every signal pin stands on the west (spine) edge, on M4 and M6 tracks
-# next to each other. The top mirrors the west column of slices, so the
-# same abstract serves all eight.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-place_pins -hor_layers $pin_layers -ver_layers M5 \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-    -corner_avoidance 0 \
-    -exclude top:* -exclude bottom:* -exclude right:*
 
 # --------------------------------------------------------------
 # Scan

@@ -1,6 +1,6 @@
 # ==============================================================
 # pdn.tcl
-# Slice power grid on M1, M2, M5 and M6
+# Slice power grid on M1, M2, M5 and M6, and pins
 # ==============================================================
 
 source flow/common/kit.tcl
@@ -25,12 +25,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 follow the rows. Straps run on M5 (vertical) and M6
 # (horizontal), and the M6 straps are the slice's supply pins, which the
-# top joins from M7.
+# top joins from M7. The M5 straps stand 2.7 um apart, half the M6
+# pitch, because the thin rails between them set most of the slice's own
+# drop, and M5 has tracks to spare in the slice.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -48,6 +50,20 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -orient $macro_orientati
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+# Every signal pin stands on the west (spine) edge, on M4 and M6 tracks
+# next to each other. The top mirrors the west column of slices, so the
+# same abstract serves all eight. Pins are placed once the grid stands,
+# because an M6 pin under a supply strap has no access for the router.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+place_pins -hor_layers $pin_layers -ver_layers M5 \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -corner_avoidance $pin_corner_avoidance \
+    -exclude top:* -exclude bottom:* -exclude right:*
 
 # --------------------------------------------------------------
 # Results

@@ -10,8 +10,8 @@ set design lsq_slice
 # --------------------------------------------------------------
 
 # Outline. See the derivation in floorplan.tcl.
-set core_width         249.48
-set core_height        63.18
+set core_width         214.218
+set core_height        54.81
 set core_margin        0.27
 set target_utilization 0.62
 set utilization_band   0.05
@@ -25,6 +25,9 @@ set logic_band         18.0
 set pin_edge           left
 set pin_layers         {M4 M6}
 set pin_spacing_tracks 1
+
+# A pin at a corner draws its wire out past the outline
+set pin_corner_avoidance 1.0
 
 # Taps
 set tap_cell           TAPCELL_ASAP7_75t_L
@@ -46,8 +49,38 @@ set scan_chains        12
 set port_buffer        BUFx2_ASAP7_75t_L
 
 # --------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------
+
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx24_ASAP7_75t_L
+set clock_buffers          {BUFx12f_ASAP7_75t_L}
+set clock_max_skew         30.0
+set clock_cluster_size     24
+set clock_cluster_diameter 40.0
+set sram_master            fakeram7_64x256
+set sram_clock_pin         clk
+
+# Hold inside a slice reads a few ps worse in flat timing than alone
+set setup_margin       0.0
+set hold_margin        10.0
+
+# --------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------
 
 set min_routing_layer  M2
 set max_routing_layer  M6
+set min_clock_layer    M3
+set routing_adjustment 0.25
+set route_iterations   64
+
+# --------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------
+
+# Decap first, plain fillers for the gaps that are left
+set filler_cells   {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set physical_cells {TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,6 +1,6 @@
 # ==============================================================
 # floorplan.tcl
-# Top outline, slices, spine rows, fences, pins and scan swap
+# Top outline, slices, spine rows, fences and scan swap
 # ==============================================================
 
 source flow/common/kit.tcl
@@ -17,24 +17,18 @@ read_sdc constraints/${design}_func.sdc
 # Outline
 # --------------------------------------------------------------
 
-# The first synthesis gave 9,177 um2 of top cells with 18,116 flops, and
-# the scan swap adds 0.073 um2 a flop, so 10,498 um2. At 60% the spine
-# needs Wp Hc = 17,497 um2, where Hc is the height of its rows.
+# At RTL freeze synthesis gave 8,510 um2 of top cells with 16,878 flops,
+# and the scan swap adds 0.0729 um2 a flop, so 9,742 um2, which needs
+# 16,237 um2 of spine rows at 60%.
 #
-# The slice is 249.48 x 63.72 um. Two columns of slices and two 12 um
-# plain channels give W = 522.96 + Wp, and with H = Hc + 0.54 the 2:1
-# outline W = 2H gives Wp = 2 Hc - 521.88. Then Hc = 291.0 and Wp = 60.1,
-# rounded up to H = 291.6 um and W = 583.2 um.
-#
-# Four slices and two texture channels fill only 278.9 um of that
-# height, because the slice was sized for a 30 um spine. The 12 um left
-# over is a third plain channel between slice rows 1 and 2, so the
-# spine gets the width that its cells need and the outline stays 2:1.
-#
-# The slices stand on multiples of 0.192 um in y, where the M4 and M6
-# tracks of the slice and the top coincide. One row pitch of 75.648 um
-# therefore leaves every channel 11.928 um tall, and the spine starts
-# on the site grid within 12 um of the west column.
+# The slice is 214.218 x 55.35 um. Its rows of slices stand 67.2 um apart
+# on the 0.192 um grid where the M4 and M6 tracks of the slice and the top
+# coincide, which leaves 11.85 um channels between the rows: the two
+# texture channels above rows 0 and 2 and a plain one above row 1. The
+# four rows span 256.95 um, and the die is 257.85 um tall and 515.70 um
+# wide, 2:1. The spine's rows then start 11.988 um from the west column,
+# are 63.288 um wide, and hold the top's cells at 59.8%. The derivation is
+# in the specification, section 13.
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
@@ -133,42 +127,6 @@ tapcell -distance $tap_distance \
     -endcap_master $tap_cell \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
-
-# --------------------------------------------------------------
-# Pins
-# --------------------------------------------------------------
-
-# South and north pins stand within the spine and its plain channels.
-# The texture bus enters and leaves in its two channels, the low half
-# of the bits in the southern one.
-set spine_span "$slice_width-[expr {$die_width - $slice_width}]"
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {patterns edge span} $pin_sides {
-    set ports [get_ports $patterns]
-    if {$span eq "spine"} {
-        set names {}
-        foreach port $ports {
-            lappend names [get_full_name $port]
-        }
-        set_io_pin_constraint -pin_names $names -region $edge:$spine_span
-        continue
-    }
-    set bits_per_channel [expr {[llength $ports] / [llength $texture_spans]}]
-    set groups [lrepeat [llength $texture_spans] {}]
-    foreach port $ports {
-        set name [get_full_name $port]
-        set channel [expr {[scan [lindex [split $name {[]}] 1] %d] / $bits_per_channel}]
-        lset groups $channel [concat [lindex $groups $channel] [list $name]]
-    }
-    foreach names $groups span $texture_spans {
-        set_io_pin_constraint -pin_names $names -region $edge:$span
-    }
-}
-
-place_pins -hor_layers [dict get $edge_layers left] -ver_layers [dict get $edge_layers bottom] \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-    -corner_avoidance 0
 
 # --------------------------------------------------------------
 # Scan

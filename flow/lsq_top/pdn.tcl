@@ -1,6 +1,6 @@
 # ==============================================================
 # pdn.tcl
-# Top power grid from the rails to the bumps
+# Top power grid from the rails to the bumps, and pins
 # ==============================================================
 
 source flow/common/kit.tcl
@@ -52,10 +52,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails in the spine rise to sparse M7 straps through stacked vias, so
 # most of the spine's M3, M5 and M7 tracks stay free for the vertical
 # buses. M8 and M9 carry supply only. Under every bump column runs one
-# M9 strap of each net, so each bump of the checkerboard lands on its own.
-set m9_width   1.6
-set m9_spacing 1.6
-set m9_offset  [expr {[lindex $bump_columns 0] - $m9_spacing / 2 - $m9_width}]
+# M9 strap of each net, VDD to the west and VSS to the east of the
+# column's centre, so each bump of the checkerboard lands on its own. The
+# offset is the centre line of the first strap.
+set m9_offset  [expr {[lindex $bump_columns 0] - $m9_spacing / 2 - $m9_width / 2}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
 
@@ -77,16 +77,75 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # --------------------------------------------------------------
 
 # Dense M7 straps over each slice land on its M6 supply pins. V6 cuts
-# at the default pitch stand 34 nm apart, closer than the rules allow.
+# at the default pitch stand 34 nm apart, closer than the rules allow,
+# and a dense array breaks the deck's spacing table, so the cuts stand
+# 0.34 um apart along M6 and 0.08 um across it.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $hard_blocks \
     -halo [lrepeat 4 $macro_halo]
 
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
 
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+# Pins are placed once the grid stands, because an M7 pin under a supply
+# strap has no access for the router. South and north pins stand within
+# the spine and its plain channels. The texture bus enters and leaves in
+# its two channels, the low half of the bits in the southern one, which
+# lie above west slice rows given by the settings.
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set west_slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
+        lappend west_slices [list [$box yMin] [$box yMax] [$box xMax]]
+    }
+}
+set west_slices [lsort -integer -index 0 $west_slices]
+set slice_width [ord::dbu_to_microns [lindex $west_slices 0 2]]
+set spine_span "$slice_width-[expr {$die_width - $slice_width}]"
+
+set texture_spans {}
+foreach row $texture_channels {
+    set bottom [ord::dbu_to_microns [lindex $west_slices $row 1]]
+    set top    [ord::dbu_to_microns [lindex $west_slices [expr {$row + 1}] 0]]
+    lappend texture_spans "$bottom-$top"
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {patterns edge span} $pin_sides {
+    set ports [get_ports $patterns]
+    if {$span eq "spine"} {
+        set names {}
+        foreach port $ports {
+            lappend names [get_full_name $port]
+        }
+        set_io_pin_constraint -pin_names $names -region $edge:$spine_span
+        continue
+    }
+    set bits_per_channel [expr {[llength $ports] / [llength $texture_spans]}]
+    set groups [lrepeat [llength $texture_spans] {}]
+    foreach port $ports {
+        set name [get_full_name $port]
+        set channel [expr {[scan [lindex [split $name {[]}] 1] %d] / $bits_per_channel}]
+        lset groups $channel [concat [lindex $groups $channel] [list $name]]
+    }
+    foreach names $groups span $texture_spans {
+        set_io_pin_constraint -pin_names $names -region $edge:$span
+    }
+}
+
+place_pins -hor_layers [dict get $edge_layers left] -ver_layers [dict get $edge_layers bottom] \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -corner_avoidance 0
 
 # --------------------------------------------------------------
 # Results

@@ -10,8 +10,8 @@ set design               lsq_top
 # --------------------------------------------------------------
 
 # Outline. See the derivation in floorplan.tcl.
-set die_width            583.2
-set die_height           291.6
+set die_width            515.70
+set die_height           257.85
 set core_margin          0.27
 set target_utilization   0.60
 set utilization_band     0.05
@@ -54,6 +54,8 @@ set tap_distance         25.0
 
 set strap_layers         {M1 M2 M7 M8 M9}
 set supply_pin_layer     M9
+set m9_width             1.6
+set m9_spacing           1.6
 set supply_layer_limit   M9
 set bump_map             power/bumps.csv
 
@@ -66,9 +68,40 @@ set texture_clock        fab_clk
 set texture_scan_chains  1
 
 # --------------------------------------------------------------
+# Clock trees and repair
+# --------------------------------------------------------------
+
+# The slices' clock pins are sinks with the insertion delay of their
+# timing views, so the tree reaches them that much earlier.
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx24_ASAP7_75t_L
+set clock_buffers          {BUFx12f_ASAP7_75t_L}
+set clock_max_skew         30.0
+set clock_cluster_size     24
+set clock_cluster_diameter 40.0
+set sram_master            fakeram7_64x256
+set sram_clock_pin         clk
+
+set setup_margin         0.0
+set hold_margin          5.0
+
+# --------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------
 
 set min_routing_layer    M2
 set max_routing_layer    M7
+set min_clock_layer      M3
 set signal_layer_limit   M7
+set routing_adjustment   0.25
+set route_iterations     64
+
+# --------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------
+
+# Decap first, plain fillers for the gaps that are left
+set filler_cells   {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set physical_cells {TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

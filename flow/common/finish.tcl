@@ -1,0 +1,74 @@
+# ==============================================================
+# finish.tcl
+# Fill, final checks and hand-off files of a routed level
+# ==============================================================
+
+source flow/common/stage.tcl
+
+load_stage eco
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------
+# Supply connections
+# --------------------------------------------------------------
+
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            lappend unconnected [$inst getName]/[[$pin getMTerm] getName]
+        }
+    }
+}
+puts "finish: [llength $unconnected] supply pins unconnected [lrange $unconnected 0 9]"
+if {[llength $unconnected] > 0} {
+    error "finish: supply pins are left unconnected"
+}
+
+# --------------------------------------------------------------
+# Hand-off files
+# --------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so
+# the layout is written first.
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $physical_cells $build_dir/final.v
+write_sdc $build_dir/final.sdc
+
+# --------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------
+
+# The kit has one set of extraction rules, so one SPEF serves every
+# corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+
+report_clock_skew > $build_dir/final_skew.rpt
+report_clock_skew -hold >> $build_dir/final_skew.rpt
+report_stage final
+report_design_area
+
+# An endpoint that no constraint reaches fails the level.
+check_setup -verbose -unconstrained_endpoints -no_clock > $build_dir/final_unconstrained.rpt
+set channel [open $build_dir/final_unconstrained.rpt]
+set unconstrained [string trim [read $channel]]
+close $channel
+if {$unconstrained ne ""} {
+    puts $unconstrained
+    error "finish: endpoints without a constraint or a clock"
+}

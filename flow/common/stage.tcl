@@ -1,0 +1,112 @@
+# ==============================================================
+# stage.tcl
+# Views, database and reports of a stage after placement
+# ==============================================================
+
+set design_level $::env(LEVEL)
+source flow/common/kit.tcl
+source flow/$design_level/settings.tcl
+if {[info exists hard_blocks]} {
+    source flow/common/blocks.tcl
+}
+set build_dir $::env(BUILD_DIR)
+
+# --------------------------------------------------------------
+# Database
+# --------------------------------------------------------------
+
+# Reads the database that a stage saved, with the constraints as they
+# stand once the clock trees are built.
+proc load_stage {from} {
+    global build_dir design min_routing_layer max_routing_layer min_clock_layer
+    read_db $build_dir/$from.odb
+    set ::clock_tree_built 1
+    read_sdc constraints/${design}_func.sdc
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                       -clock  $min_clock_layer-$max_routing_layer
+}
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+
+# STAGE_timing.rpt holds the worst paths, STAGE_summary.rpt the setup
+# WNS and TNS and the worst hold slack, over all and at each corner.
+proc report_stage {stage} {
+    global build_dir timing_corners
+    set paths   $build_dir/${stage}_timing.rpt
+    set summary $build_dir/${stage}_summary.rpt
+
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} > $paths
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $paths
+
+    report_wns > $summary
+    report_tns >> $summary
+    report_worst_slack -min >> $summary
+    set channel [open $summary a]
+    foreach corner $timing_corners {
+        puts $channel [format "corner %s setup %.2f hold %.2f" $corner \
+                           [worst_slack_at $corner max] [worst_slack_at $corner min]]
+    }
+    close $channel
+    report_failing_paths -format tsv -max_count 200 -file $build_dir/${stage}_failing.tsv
+
+    set channel [open $summary]
+    puts "$stage: [string map {\n "; "} [string trim [read $channel]]]"
+    close $channel
+}
+
+proc worst_slack_at {corner side} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+# --------------------------------------------------------------
+# Design rule repair
+# --------------------------------------------------------------
+
+# repair_design passes over nets that case analysis holds constant, and
+# the functional constraints hold scan_en at 0. Its tree is repaired with
+# the case analysis lifted, so that its slew also meets the limits.
+proc repair_design_with_scan {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# --------------------------------------------------------------
+# Routing faults
+# --------------------------------------------------------------
+
+# Counts the router's violations in its report and the signal nets of
+# more than one pin that have no wire, writes the database for a look,
+# and stops the stage if either count is above zero.
+proc check_routing {stage drc_report} {
+    global build_dir
+    set violations 0
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        foreach line [split [read $channel] \n] {
+            if {[string match "*violation type*" $line]} {
+                incr violations
+            }
+        }
+        close $channel
+    }
+
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+
+    write_db $build_dir/$stage.odb
+    puts "$stage: $violations router violations, [llength $unrouted] unrouted nets [lrange $unrouted 0 9]"
+    if {$violations > 0 || [llength $unrouted] > 0} {
+        error "$stage: the level is not routed clean"
+    }
+}
