@@ -12,12 +12,13 @@ lsq_top_EQUIV_BUDGET   := 1800
 # Scan and layout cells
 EQUIV_REMOVE_PORTS := scan_out
 EQUIV_CONSTANTS    := scan_en=0
-EQUIV_IGNORED      := TAPCELL_ASAP7_75t_L
+EQUIV_IGNORED      := TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+                      DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 EQUIV_LIBS    = $(call cell_libs,SS) $(MACRO_LIB)
 EQUIV_DIR     = $(BUILD)/$(LEVEL)/equiv
-EQUIV_NETLIST = $(firstword $(wildcard $(BUILD)/$(LEVEL)/place.v) $(BUILD)/$(LEVEL)/synth.v)
-EQUIV_STAGE   = $(if $(wildcard $(BUILD)/$(LEVEL)/place.v),$(BUILD)/$(LEVEL)/place.odb,$(BUILD)/$(LEVEL)/synth.v)
+EQUIV_NETLIST = $(firstword $(wildcard $(BUILD)/$(LEVEL)/final.v $(BUILD)/$(LEVEL)/place.v) $(BUILD)/$(LEVEL)/synth.v)
+EQUIV_STAGE   = $(EQUIV_NETLIST)
 
 # The job carries the thread count, because eqcheck takes no other
 # option beside --config. It runs in the real folder, since it refuses
