@@ -264,7 +264,7 @@ versions:
 # slices beside a 63 um spine and its channels, twice as wide as tall.
 # The sign-off takes each bump's feed points from the map, along its strap
 # under the whole pad. The pads are taken as half the pitch across.
-TOP_DIE    := 515.70 257.85
+TOP_DIE    := 515.7 257.85
 BUMP_PITCH := 50
 BUMP_PAD   := 25
 
@@ -279,7 +279,7 @@ include tools/sim.mk
 # Continuous integration
 # --------------------------------------------------------------
 
-# The bench, its mutants and the locked limits at both levels, the flow
+# The bench, its coverage and mutants and the locked limits at both levels, the flow
 # at full size as far as it goes, the equivalence of each level's last
 # netlist, the early sign-off of each placed level, and the floorplan and
 # pending-slack checks. Each sign-off run gets its own folder.
@@ -292,7 +292,7 @@ ci: ci-function ci-flow ci-equiv ci-early ci-slack
 
 ci-function:
 	$(foreach level,$(LEVELS),\
-	signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/ci-$(level)-function;)
 
 # The slice runs to its GDS and views, which fails on a router violation,

@@ -10,7 +10,7 @@ set design               lsq_top
 # --------------------------------------------------------------
 
 # Outline. See the derivation in floorplan.tcl.
-set die_width            515.70
+set die_width            515.7
 set die_height           257.85
 set core_margin          0.27
 set target_utilization   0.60
