@@ -313,9 +313,13 @@ ci-early: ci-flow
 	signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
 	    --out $(BUILD)/signoff/ci-$(level)-early;)
 
+# Slack at the last stage that CI reached at each level
+CI_LAST_lsq_slice := final
+CI_LAST_lsq_top   := $(if $(filter finish gds views,$(CI_TOP_GOAL)),final,$(CI_TOP_GOAL))
+
 ci-slack: ci-flow
 	$(foreach level,$(LEVELS),\
-	python3 scripts/check_pending.py $(level) $(BUILD)/$(level)/place_summary_grt.rpt signoff/pending;)
+	python3 scripts/check_pending.py $(level) $(BUILD)/$(level)/$(CI_LAST_$(level))_summary.rpt signoff/pending;)
 
 # Scan shift and four-state reset simulations of both levels' last
 # netlists, outside CI

@@ -22,6 +22,8 @@ def read_pending(path):
 def read_summary(path):
     figures = {}
     for line in Path(path).read_text().splitlines():
+        if re.fullmatch(r"\s*corner \w+ setup -?[0-9.]+ hold -?[0-9.]+\s*", line):
+            continue
         match = re.fullmatch(r"\s*(wns max|tns max|worst slack min)\s+(-?[0-9.]+)\s*", line)
         if not match:
             raise SystemExit(f"check_pending: cannot read line '{line}' in {path}")
@@ -33,6 +35,10 @@ def read_summary(path):
 
 
 def listed(keys, level, check):
+    # The flow's own figure may stand under a key of its own, since the
+    # sign-off's extraction can pass where the flow's estimate misses.
+    if f"{level}.flow_slack.{check}" in keys:
+        return True
     for key in keys:
         parts = key.split(":")
         if parts[0] not in (level, "*") or len(parts) < 2:
