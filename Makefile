@@ -15,6 +15,7 @@ BUILD ?= build
 # Kit
 # --------------------------------------------------------------
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR   := $(PLATFORM)/lib/NLDM
 
