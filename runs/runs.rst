@@ -6,8 +6,9 @@ Runs
 ===========
 
 Each run that decided something is listed below, oldest first. Slack is at SS with 5% OCV and
-the setup uncertainty, on placement wires and, after the slash, on global-route wires. Hold is
-before any clock tree. No run has reached detailed routing, so there is no DRC count yet.
+the setup uncertainty. For placement runs it is on placement wires and, after the slash, on
+global-route wires, and hold is before any clock tree. For later stages it is the stage's own
+figure, with hold at FF. The DRC count is the router's.
 
 ==============  =========  =====================  ===============  ===========  ========  ==========  ============================
 Run             Level      Stage reached          WNS (ps)         TNS (ns)     Hold      Overflow    Area or cells
@@ -25,6 +26,15 @@ mutants-1       both       RTL mutants            n/a              n/a          
 equiv-1         both       equivalence            n/a              n/a          n/a       n/a         slice placed and top
                                                                                                       synthesized netlists pass
 bench-2         both       RTL bench, 11 runs     n/a              n/a          n/a       n/a         37 entries, all pass
+slice-place-4   slice      global route           0 / -19          n/a / -0.03  +11.7     1,424       37 entries, 28,056 cells
+slice-place-9   slice      global route           0 / 0            0 / 0        +12.3     1,037       28,866 cells, 54.4% util.
+top-place-4     top        global route           -128 / -237      -12 / -45    -7.7      3,067       51,835 cells, spine 75.8%
+top-place-5     top        global route           -87 / -141       -7.8 / -32   -7.7      31,044      50,978 cells, spine 77.3%
+slice-route-1   slice      sign-off, old outline  +17.0            0            +11.3     0 DRC       29,090 cells, 44.7% util.
+final-1         slice      GDS and views          -14.3            -0.12        +9.9      0 DRC       34,646 placed, 66.9% util.
+final-1         top        clock tree             -90.6            -17.4        -75.7     45,891      52,921 cells, spine 83.8%
+signoff-slice-1 slice      whole sign-off         -14.0            n/a          passed    0 DRC       see the record
 ==============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
-The record of these runs is ``2026-12-24-first-trial.rst``.
+The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2) and
+``2026-12-24-freeze.rst`` (from slice-place-4).
