@@ -159,6 +159,7 @@ appended in one cycle, have no test yet.
 8 Not run
 =========
 
-No top sign-off run, no flat timing across the levels, no hand-off views of the top, and no
-scan shift or reset simulation on the final netlists were made. The protocol models were not
+No top sign-off run, no flat timing across the levels and no hand-off views of the top were
+made. The scan shift and four-state reset simulations passed on the routed slice's netlist
+and on the top's placed netlist with the routed slice inside it. The protocol models were not
 rerun after the slice's pipeline changed, and they describe the plan's pipeline.
