@@ -224,12 +224,20 @@ module lsq_top_miss
   // Checks
   // --------------------------------------------------------------------------
 
-  // Checks start at the first reset, so that a random or unknown start
-  // state is not judged. Only the assertions read this flag.
-  logic checks_on = 1'b0;
+  // Checks start once the reset has been low on four edges in a row,
+  // more than any run that the reset registers' random start state can
+  // give, so that no state before the reset is judged. Only the
+  // assertions read these registers.
+  logic [2:0] reset_edges = '0;
+  logic       checks_on   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
   end
