@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+apply_routing_adjustment
 global_route
 global_route -start_incremental
 repair_design_with_scan

@@ -6,7 +6,7 @@
 source flow/common/stage.tcl
 
 load_stage cts
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+apply_routing_adjustment
 
 # --------------------------------------------------------------
 # Global route

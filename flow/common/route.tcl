@@ -9,7 +9,7 @@ load_stage grt
 
 # The guides of the global route are not kept in the database, so the
 # nets are routed globally again, without the repair of the last stage.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+apply_routing_adjustment
 global_route -congestion_report_file $build_dir/route_congestion.rpt
 
 # --------------------------------------------------------------

@@ -28,6 +28,23 @@ proc load_stage {from} {
 }
 
 # --------------------------------------------------------------
+# Routing capacity
+# --------------------------------------------------------------
+
+# A level gives one adjustment for all its routing layers, or a list of
+# layer and adjustment pairs.
+proc apply_routing_adjustment {} {
+    global min_routing_layer max_routing_layer routing_adjustment
+    if {[llength $routing_adjustment] == 1} {
+        set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+        return
+    }
+    foreach {layer adjustment} $routing_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# --------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------
 

@@ -167,6 +167,19 @@ foreach span $texture_spans flops $texture_flops index {0 1} {
         $group addInst $inst
     }
     puts "floorplan: fence texture_$index holds [llength $flops] flops"
+
+    # The channel's texture wires cross the spine rows on each side of
+    # the fence, where global routing found its tightest gcells. Soft
+    # blockages keep the global placer out of those rows, so the spine's
+    # vertical buses pass them without pin access, and repair buffers may
+    # still stand there.
+    foreach {x0 x1} [list $spine_x0 [expr {$spine_middle - $half_width}] \
+                         [expr {$spine_middle + $half_width}] $spine_x1] {
+        set blockage [odb::dbBlockage_create $block \
+            [ord::microns_to_dbu $x0] [ord::microns_to_dbu $row_bottom] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $row_top]]
+        $blockage setSoft
+    }
 }
 
 # --------------------------------------------------------------

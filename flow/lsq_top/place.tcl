@@ -14,7 +14,9 @@ read_sdc constraints/${design}_func.sdc
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # --------------------------------------------------------------
 # Scan ports

@@ -93,7 +93,11 @@ set min_routing_layer    M2
 set max_routing_layer    M7
 set min_clock_layer      M3
 set signal_layer_limit   M7
-set routing_adjustment   0.25
+# Capacity held back for pin access and vias, by layer. Spine cells
+# have their pins on M1 and M2, and the slice pins stand on M4 and M6,
+# so M5 and M7 carry only through wires and give up little. The M7
+# straps are blockages of their own and are not counted here.
+set routing_adjustment   {M2 0.25 M3 0.20 M4 0.20 M5 0.10 M6 0.15 M7 0.05}
 set route_iterations     64
 
 # --------------------------------------------------------------
