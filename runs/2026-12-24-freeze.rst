@@ -118,6 +118,34 @@ fill. The top's global route overflows on every vertical layer of the spine (M3 
 because repair buffers the long spine wires. Its grt stage stops on that overflow, so the top
 has no routed database, GDS or whole sign-off run, and CI takes it to the clock tree.
 
+5.1 Top routability
+-------------------
+
+The spine and its two channels are about 88 um wide, which gives about 5,670 vertical tracks
+on M3, M5 and M7 across each horizontal cut, and 4,000 to 4,450 nets cross each cut through
+the middle rows. The flat 25% routing adjustment left about 4,250 tracks, so the overflow at
+placement was against the adjusted capacity, with free tracks on every edge. M5 and M7 carry
+only through wires in the spine, so run top-route-1 gives each layer its own adjustment (M2
+0.25, M3 and M4 0.20, M5 0.10, M6 0.15, M7 0.05), and soft blockages keep cells out of the
+spine rows where the texture channels cross it, which were the tightest gcells. The M7
+supply straps block about 4% of M7 over the spine and were left as they are.
+
+The following table gives the overflow by layer in tracks.
+
+==================  ======  ======  ======  ======  ======  ======  =======
+Stage and run       M2      M3      M4      M5      M6      M7      Total
+==================  ======  ======  ======  ======  ======  ======  =======
+place, final-1      4,087   13,943  3,770   10,857  3,709   13,190  49,556
+place, top-route-1  429     85      262     52      248     34      1,110
+grt, final-1        12,308  36,580  10,905  27,446  11,286  32,800  131,325
+grt, top-route-1    18,232  23,456  16,289  13,759  13,381  10,714  95,831
+==================  ======  ======  ======  ======  ======  ======  =======
+
+Setup after the clock tree was -93.7 ps and hold -2.4 ps at FF. What overflows now is added by
+the clock tree's hold repair, about 6,300 buffers, 4,092 of them in the lowest 40 um of the
+spine by the request and return pins and 1,560 by the L1 pins. Why nearly every port bit needs
+hold buffers has not been found yet.
+
 6 Slice sign-off
 ================
 
