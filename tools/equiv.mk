@@ -17,7 +17,7 @@ EQUIV_IGNORED      := TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t
 
 EQUIV_LIBS    = $(call cell_libs,SS) $(MACRO_LIB)
 EQUIV_DIR     = $(BUILD)/$(LEVEL)/equiv
-EQUIV_NETLIST = $(firstword $(wildcard $(BUILD)/$(LEVEL)/final.v $(BUILD)/$(LEVEL)/place.v) $(BUILD)/$(LEVEL)/synth.v)
+EQUIV_NETLIST = $(firstword $(wildcard $(BUILD)/$(LEVEL)/final.v $(BUILD)/$(LEVEL)/cts.v $(BUILD)/$(LEVEL)/place.v) $(BUILD)/$(LEVEL)/synth.v)
 EQUIV_STAGE   = $(EQUIV_NETLIST)
 
 # The job carries the thread count, because eqcheck takes no other
