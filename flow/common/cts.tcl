@@ -143,3 +143,4 @@ report_stage cts
 report_design_area
 
 write_db $build_dir/cts.odb
+write_verilog $build_dir/cts.v
