@@ -161,8 +161,17 @@ power and coverage, among others. Its slack check failed by 14 ps::
    22 of 16311 endpoints miss, by 0.1187 ns in all
 
 The miss passes the return SRAM, whose view is typical only, so it is an estimate. It is
-listed in ``signoff/pending``. The checks that ended after this record was written are given in
-the run table.
+listed in ``signoff/pending``. The run also failed netlist simulation, in 24 of 24 runs from
+two random starts, on the top's assertion that a slice frees no entry twice, at the third clock
+edge::
+
+   [2000] %Error: lsq_top_ingress.sv:421: Assertion failed ... slice 0 freed entry 3 twice
+
+The random start of the reset synchronizer had given a short low run that armed the checks
+before the real reset reached the slices. The checks now wait for four reset edges in a row,
+more than any such run, and the netlist simulation alone then passed all 24 runs (gatesim-2).
+The change touches only what the assertions read, and the flow gave the same figures after it.
+The verdict of signoff-slice-1 was SIGNOFF FAIL, on slack and netlist simulation.
 
 7 Bench, coverage and mutants
 =============================

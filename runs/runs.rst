@@ -35,6 +35,7 @@ final-1         slice      GDS and views          -14.3            -0.12        
 final-1         top        clock tree             -90.6            -17.4        -75.7     45,891      52,921 cells, spine 83.8%
 signoff-slice-1 slice      whole sign-off         -14.0            n/a          passed    0 DRC       see the record
 top-route-1     top        clock tree             -93.7            -12.8        -2.4      1,110       grt overflow 95,831
+gatesim-2       slice      netlist simulation     n/a              n/a          n/a       n/a         24 of 24 pass
 ==============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2) and
