@@ -38,5 +38,6 @@ top-route-1     top        clock tree             -93.7            -12.8        
 gatesim-2       slice      netlist simulation     n/a              n/a          n/a       n/a         24 of 24 pass
 ==============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
-The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2) and
+``signoff.csv`` holds the main figures of the slice's whole sign-off run, as the sign-off
+command's ``--record`` option writes them. The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2) and
 ``2026-12-24-freeze.rst`` (from slice-place-4).
