@@ -15,6 +15,10 @@ PNR           := laypnr
 PNR_FLAGS      = -no_init -no_splash -exit -threads $(THREADS)
 RUN_PNR        = $(PNR) $(PNR_FLAGS)
 
+# Procedures on the place-and-route tool's own commands, which the
+# layout scripts source
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Simulation
 SIM           := poppy
 SIM_FLAGS     := sim
