@@ -58,7 +58,8 @@ PACKAGE     := rtl/lsq_pkg.sv
 WRAPPERS    := rtl/lsq_clock_gate.sv rtl/lsq_sram_64x256.sv rtl/lsq_sync.sv
 SLICE_RTL   := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/lsq_slice*.sv))
 TOP_RTL     := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/lsq_slice*.sv rtl/lsq_top*.sv))
-COMMON_TCL  := flow/common/kit.tcl flow/common/scan.tcl flow/common/blocks.tcl flow/common/stage.tcl
+COMMON_TCL  := flow/common/kit.tcl flow/common/scan.tcl flow/common/blocks.tcl flow/common/stage.tcl \
+               $(PNR_HOOKS)
 
 lsq_slice_RTL       := $(SLICE_RTL)
 lsq_slice_BOXES     :=

@@ -68,7 +68,7 @@ proc report_stage {stage} {
                            [worst_slack_at $corner max] [worst_slack_at $corner min]]
     }
     close $channel
-    report_failing_paths -format tsv -max_count 200 -file $build_dir/${stage}_failing.tsv
+    write_failing_paths $build_dir/${stage}_failing.tsv
 
     set channel [open $summary]
     puts "$stage: [string map {\n "; "} [string trim [read $channel]]]"

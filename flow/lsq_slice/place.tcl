@@ -63,7 +63,7 @@ stitch_scan_chains $scan_chains
 # top one small load or one driver at the spine edge. An input that global
 # placement has already buffered keeps that buffer, which is moved onto the
 # pin. buffer_ports passes over scan_en, which is under case analysis.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 set block [ord::get_db_block]
@@ -107,7 +107,7 @@ report_checks -path_delay min -group_path_count 5 >> $build_dir/place_timing.rpt
 report_wns > $build_dir/place_summary.rpt
 report_tns >> $build_dir/place_summary.rpt
 report_worst_slack -min >> $build_dir/place_summary.rpt
-report_failing_paths -format tsv -max_count 200 -file $build_dir/place_failing.tsv
+write_failing_paths $build_dir/place_failing.tsv
 report_design_area
 
 # Congestion
@@ -119,7 +119,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_wns > $build_dir/place_summary_grt.rpt
 report_tns >> $build_dir/place_summary_grt.rpt
 report_worst_slack -min >> $build_dir/place_summary_grt.rpt
-report_failing_paths -format tsv -max_count 200 -file $build_dir/place_failing_grt.tsv
+write_failing_paths $build_dir/place_failing_grt.tsv
 
 write_db  $build_dir/place.odb
 write_def $build_dir/place.def

@@ -99,7 +99,7 @@ report_checks -path_delay min -group_path_count 5 >> $build_dir/place_timing.rpt
 report_wns > $build_dir/place_summary.rpt
 report_tns >> $build_dir/place_summary.rpt
 report_worst_slack -min >> $build_dir/place_summary.rpt
-report_failing_paths -format tsv -max_count 200 -file $build_dir/place_failing.tsv
+write_failing_paths $build_dir/place_failing.tsv
 report_design_area
 
 # Congestion. The spine's vertical tracks are the expected limit.
@@ -111,7 +111,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_wns > $build_dir/place_summary_grt.rpt
 report_tns >> $build_dir/place_summary_grt.rpt
 report_worst_slack -min >> $build_dir/place_summary_grt.rpt
-report_failing_paths -format tsv -max_count 200 -file $build_dir/place_failing_grt.tsv
+write_failing_paths $build_dir/place_failing_grt.tsv
 
 write_db  $build_dir/place.odb
 write_def $build_dir/place.def
