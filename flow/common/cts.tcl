@@ -127,7 +127,7 @@ report_stage cts_tree
 
 repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect

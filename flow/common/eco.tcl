@@ -17,6 +17,14 @@ write_spef $build_dir/eco_routed.spef
 read_spef $build_dir/eco_routed.spef
 report_stage eco_routed
 
+# A level that routes with faults gets no repair, which would only route
+# the same overflow again.
+if {$routing_faults_allowed} {
+    write_db $build_dir/eco.odb
+    report_stage eco
+    exit
+}
+
 # --------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------
@@ -28,12 +36,42 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Hold buffers that an earlier stage put on paths that now miss setup
+# are taken out where the extracted hold slack through them exceeds
+# their own delay by the hold margin. A path of the slice into the return
+# SRAM carried five of them with 49 ps of hold slack left at FF.
+set trimmed_nets {}
+for {set round 0} {$round < 4} {incr round} {
+    set removable {}
+    foreach path_end [find_timing_paths -path_delay max -sort_by_slack \
+                          -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {![regexp {^hold} [get_full_name $inst]] || [get_property $pin direction] ne "output"} continue
+            if {[dict exists $removable [get_full_name $inst]]} continue
+            set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+            set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+            if {[get_property $pin slack_min] - $delay > $hold_margin} {
+                dict set removable [get_full_name $inst] [list [get_full_name [get_nets -of_objects $input]] \
+                                                             [get_full_name [get_nets -of_objects $pin]]]
+                break
+            }
+        }
+    }
+    if {[dict size $removable] == 0} break
+    remove_buffers {*}[dict keys $removable]
+    dict for {name nets} $removable {
+        lappend trimmed_nets {*}$nets
+    }
+    puts "eco: round $round took out [dict size $removable] hold buffers on late paths"
+}
+
 apply_routing_adjustment
 global_route
 global_route -start_incremental
 repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 
 set changed {}
@@ -47,6 +85,12 @@ foreach inst [$block getInsts] {
                 dict set changed [$net getName] $net
             }
         }
+    }
+}
+foreach name $trimmed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set changed $name $net
     }
 }
 dict for {name net} $changed {

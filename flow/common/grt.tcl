@@ -14,7 +14,7 @@ apply_routing_adjustment
 
 # Without -allow_congestion the route stops on overflow, so a level that
 # does not fit never reaches detailed routing.
-global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+route_globally -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
 # --------------------------------------------------------------
 # Repair on global routes
@@ -25,13 +25,13 @@ report_stage grt_routed
 
 repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Cells that repair added or resized are legalized, and only their nets
 # are routed again.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repaired.rpt
+route_globally -end_incremental -congestion_report_file $build_dir/grt_congestion_repaired.rpt
 
 # --------------------------------------------------------------
 # Antennas

@@ -10,7 +10,7 @@ load_stage grt
 # The guides of the global route are not kept in the database, so the
 # nets are routed globally again, without the repair of the last stage.
 apply_routing_adjustment
-global_route -congestion_report_file $build_dir/route_congestion.rpt
+route_globally -congestion_report_file $build_dir/route_congestion.rpt
 
 # --------------------------------------------------------------
 # Detailed route

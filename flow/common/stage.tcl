@@ -93,6 +93,36 @@ proc repair_design_with_scan {} {
 }
 
 # --------------------------------------------------------------
+# Hold repair
+# --------------------------------------------------------------
+
+# A level may name delay cells that hold repair alone may use: they give
+# several buffers' delay in one cell where many ends miss hold together,
+# as at the ports. Setup repair and design rule repair never pick them.
+proc repair_hold {} {
+    global hold_margin
+    if {[info exists ::hold_cells]} {
+        unset_dont_use $::hold_cells
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    if {[info exists ::hold_cells]} {
+        set_dont_use $::hold_cells
+    }
+}
+
+# --------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------
+
+# A level whose faults are allowed keeps its overflow instead of stopping.
+proc route_globally {args} {
+    if {$::routing_faults_allowed} {
+        lappend args -allow_congestion
+    }
+    global_route {*}$args
+}
+
+# --------------------------------------------------------------
 # Routing faults
 # --------------------------------------------------------------
 
@@ -123,6 +153,9 @@ proc check_routing {stage drc_report} {
 
     write_db $build_dir/$stage.odb
     puts "$stage: $violations router violations, [llength $unrouted] unrouted nets [lrange $unrouted 0 9]"
+    if {$::routing_faults_allowed} {
+        return
+    }
     if {$violations > 0 || [llength $unrouted] > 0} {
         error "$stage: the level is not routed clean"
     }

@@ -73,6 +73,7 @@ set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M3
 set routing_adjustment 0.25
+set routing_faults_allowed 0
 set route_iterations   64
 
 # --------------------------------------------------------------

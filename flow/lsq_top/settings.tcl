@@ -85,6 +85,14 @@ set sram_clock_pin         clk
 set setup_margin         0.0
 set hold_margin          5.0
 
+# The ports' inputs may change as soon as the clock reaches the mean
+# register (minimum input delay 0), while the port registers read the
+# late side of a tree of about 420 ps at SS. Each of some 900 input bits
+# then needs 50 to 90 ps of delay near the pins, which plain buffers gave
+# with about 6,300 cells there. Hold repair may use the delay cells.
+set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+                          HB4xp67_ASAP7_75t_L}
+
 # --------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------
@@ -99,6 +107,12 @@ set signal_layer_limit   M7
 # straps are blockages of their own and are not counted here.
 set routing_adjustment   {M2 0.25 M3 0.20 M4 0.20 M5 0.10 M6 0.15 M7 0.05}
 set route_iterations     64
+
+# The spine overflows once its clock tree is built (listed as pending).
+# Its routes go on with the overflow and the router's faults are counted
+# rather than stopping the flow, so that the level reaches GDS and its
+# sign-off run lists every fault.
+set routing_faults_allowed 1
 
 # --------------------------------------------------------------
 # Finish
