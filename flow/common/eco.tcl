@@ -37,34 +37,48 @@ foreach inst [$block getInsts] {
 }
 
 # Hold buffers that an earlier stage put on paths that now miss setup
-# are taken out where the extracted hold slack through them exceeds
-# their own delay by the hold margin. A path of the slice into the return
-# SRAM carried five of them with 49 ps of hold slack left at FF.
+# are taken out while the extracted hold slack through them, less the
+# hold margin, covers their delay. A path of the slice into the return
+# SRAM carried five of them with 49 ps of hold slack left at FF. The
+# choice is made on one timing update, since nets that lose a buffer have
+# no extracted wires until they are routed again. Paths within 25 ps of
+# the setup margin count too, because the flow's extraction has read
+# such paths up to 15 ps better than the sign-off's.
+set removable {}
 set trimmed_nets {}
-for {set round 0} {$round < 4} {incr round} {
-    set removable {}
-    foreach path_end [find_timing_paths -path_delay max -sort_by_slack \
-                          -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
-        foreach pin [[$path_end path] pins] {
-            set inst [$pin instance]
-            if {![regexp {^hold} [get_full_name $inst]] || [get_property $pin direction] ne "output"} continue
-            if {[dict exists $removable [get_full_name $inst]]} continue
-            set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
-            set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
-            if {[get_property $pin slack_min] - $delay > $hold_margin} {
-                dict set removable [get_full_name $inst] [list [get_full_name [get_nets -of_objects $input]] \
-                                                             [get_full_name [get_nets -of_objects $pin]]]
-                break
-            }
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max [expr {$setup_margin + 25.0}]] {
+    set chain {}
+    set shared 0
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {![regexp {^hold} $name] || [get_property $pin direction] ne "output"} continue
+        if {[dict exists $removable $name]} {
+            set shared 1
         }
+        lappend chain $pin
     }
-    if {[dict size $removable] == 0} break
-    remove_buffers {*}[dict keys $removable]
-    dict for {name nets} $removable {
-        lappend trimmed_nets {*}$nets
+    if {$shared || [llength $chain] == 0} continue
+
+    set budget [expr {[get_property [lindex $chain 0] slack_min] - $hold_margin}]
+    foreach pin $chain {
+        set budget [expr {min($budget, [get_property $pin slack_min] - $hold_margin)}]
     }
-    puts "eco: round $round took out [dict size $removable] hold buffers on late paths"
+    foreach pin $chain {
+        set inst [$pin instance]
+        set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+        set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+        if {$delay > $budget} break
+        set budget [expr {$budget - $delay}]
+        dict set removable [get_full_name $inst] 1
+        lappend trimmed_nets [get_full_name [get_nets -of_objects $input]] [get_full_name [get_nets -of_objects $pin]]
+    }
 }
+if {[dict size $removable] > 0} {
+    remove_buffers {*}[dict keys $removable]
+}
+puts "eco: took out [dict size $removable] hold buffers on late paths"
 
 apply_routing_adjustment
 global_route
