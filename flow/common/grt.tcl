@@ -23,15 +23,21 @@ route_globally -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_routed
 
-repair_design_with_scan
-repair_timing -setup -setup_margin $setup_margin
-repair_hold
+# A level routed with faults is not repaired on its global routes: where
+# they overflow, the clock wires go round, and on the top hold repair
+# then met 97 ps of false hold misses and its buffers took setup from
+# -114 to -688 ps.
+if {!$routing_faults_allowed} {
+    repair_design_with_scan
+    repair_timing -setup -setup_margin $setup_margin
+    repair_hold
 
-# Cells that repair added or resized are legalized, and only their nets
-# are routed again.
-global_route -start_incremental
-detailed_placement
-route_globally -end_incremental -congestion_report_file $build_dir/grt_congestion_repaired.rpt
+    # Cells that repair added or resized are legalized, and only their
+    # nets are routed again.
+    global_route -start_incremental
+    detailed_placement
+    route_globally -end_incremental -congestion_report_file $build_dir/grt_congestion_repaired.rpt
+}
 
 # --------------------------------------------------------------
 # Antennas
