@@ -8,6 +8,13 @@ source flow/common/stage.tcl
 load_stage route
 set block [ord::get_db_block]
 
+# A level that routes with faults gets no repair, which would only route
+# the same overflow again, and its shorts stop the extraction.
+if {$routing_faults_allowed} {
+    write_db $build_dir/eco.odb
+    exit
+}
+
 # --------------------------------------------------------------
 # Extracted timing
 # --------------------------------------------------------------
@@ -16,14 +23,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/eco_routed.spef
 read_spef $build_dir/eco_routed.spef
 report_stage eco_routed
-
-# A level that routes with faults gets no repair, which would only route
-# the same overflow again.
-if {$routing_faults_allowed} {
-    write_db $build_dir/eco.odb
-    report_stage eco
-    exit
-}
 
 # --------------------------------------------------------------
 # Repair

@@ -50,7 +50,15 @@ write_sdc $build_dir/final.sdc
 
 # The kit has one set of extraction rules, so one SPEF serves every
 # corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extractor refuses a layout with shorts, so a level routed with
+# faults may end here, without parasitics or timing reports.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    if {!$routing_faults_allowed} {
+        error $message
+    }
+    puts "finish: no parasitics, since the layout has router faults: $message"
+    exit
+}
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
