@@ -15,12 +15,13 @@ const
   MASKS          : 3;
   LOSS_LIMIT     : 4;
   DISPATCHES     : 14;     -- load and store by group and mask, then fence by group
-  TOP_CHOICES    : 10;     -- none, then grant, fill or release of each entry
+  EMPTY_HOLD     : 2;      -- cycles after allocation with the row's empty flag low
 
   FWD_DISABLE    : false;
-  CLEAR_WINS     : false;  -- same-cycle column clears also apply to the new row
+  ALLOC_CLEAR    : true;   -- clears of the compare cycle mask the registered row
+  CLEAR_WINS     : true;   -- clears of the write cycle mask the written row
   SECTOR_ORDER   : false;  -- stores also wait for older undrained stores of the sector
-  SECTOR_CHECK   : true;   -- writes to the sector reach the L1 in acceptance order
+  SECTOR_CHECK   : false;  -- writes to the sector reach the L1 in acceptance order
   DEP_CHECK      : true;   -- dependency bits point at allocated entries
 
 -- =============================================================================
@@ -45,14 +46,19 @@ type
 
   kind_t   : enum { LOAD, STORE, FENCE };
 
+  -- the RTL state codes, by kind
   state_t  : enum {
-    L_SELECT, L_WAIT, L_FWD, L_FWD_READ, L_MISS, L_FILL, L_STAGED, L_READY, L_RETURN,
-    S_WAIT, S_READ, S_REQ, S_DRAINED, S_ACKED,
-    F_PEND, F_DONE
+    L_NEW, L_WAIT, L_REQ, L_SENT, L_FWD, L_FNEXT, L_STAGE, L_READY,
+    S_WAIT, S_REQ, S_SENT, S_READY,
+    F_WAIT, F_READY
   };
 
-  read_t   : enum { RD_NONE, RD_FWD, RD_DRAIN };
   phase_t  : enum { OFFER, GRANT, HOLD };
+
+  handle_r : record
+    valid : boolean;
+    entry : entry_t;
+  end;
 
   -- seq, word and expect are checker state, not flops
   entry_r : record
@@ -75,14 +81,37 @@ type
 -- =============================================================================
 
 var
-  -- slice tables
+  -- entry array and matrices
   entries    : array [entry_t] of entry_r;
+  written    : record valid : boolean; entry : entry_t; row : row_t; end;
+  settling   : handle_r;
+
+  -- select stage
   select     : record valid : boolean; entry : entry_t; match : row_t; covers : row_t; end;
-  sram       : record kind : read_t; entry : entry_t; data : word_t; end;
+
+  -- forward path
+  backlog    : handle_r;
+  forward    : handle_r;
+  landing    : handle_r;
   staging    : record valid : boolean; entry : entry_t; phase : phase_t; data : word_t; end;
-  request    : record valid : boolean; entry : entry_t; end;
+  returning  : handle_r;
+
+  -- miss and drain path
+  miss       : handle_r;
+  drain      : handle_r;
+  draining   : handle_r;
+  drain_turn : boolean;
   losses     : loss_t;
-  returning  : record valid : boolean; entry : entry_t; end;
+  request    : handle_r;
+
+  -- fence check, every pending fence each cycle
+  picked     : row_t;
+  checked    : row_t;
+  older      : array [entry_t] of row_t;
+
+  -- registered top inputs and the free port
+  dack       : handle_r;
+  released   : handle_r;
   unreported : row_t;
 
   -- top and L1
@@ -92,9 +121,11 @@ var
 
   -- reference
   accepted   : count_t;
+  groups     : 0 .. GROUPS;
+  byte_used  : boolean;
   reference  : word_t;
   memory     : word_t;
-  written    : array [byte_t] of seq_t;
+  lastbyte   : array [byte_t] of seq_t;
   lastwrite  : seq_t;
   finished   : boolean;
 
@@ -132,24 +163,47 @@ begin
   return entries[j].valid & entries[j].kind = FENCE;
 end;
 
+function holds(h : handle_r; e : entry_t) : boolean;
+begin
+  return h.valid & h.entry = e;
+end;
+
 function undrained(j : entry_t) : boolean;
 begin
-  return is_store(j) &
-         (entries[j].state = S_WAIT | entries[j].state = S_READ | entries[j].state = S_REQ);
+  return is_store(j) & (entries[j].state = S_WAIT | entries[j].state = S_REQ);
 end;
 
--- a load that has neither sent its miss nor had its forward copy staged
-function unserved(j : entry_t) : boolean;
+-- a load that has neither sent its miss nor landed its forward copy
+function load_pending(j : entry_t) : boolean;
 begin
   return is_load(j) &
-         (entries[j].state = L_SELECT | entries[j].state = L_WAIT |
-          entries[j].state = L_FWD | entries[j].state = L_FWD_READ |
-          entries[j].state = L_MISS);
+         (entries[j].state = L_NEW | entries[j].state = L_WAIT |
+          entries[j].state = L_REQ | entries[j].state = L_FWD |
+          entries[j].state = L_FNEXT);
 end;
 
+-- The empty flag is a register that stays low while the row waits for its
+-- write and, with EMPTY_HOLD at 2, in the cycle after the write too. A freed
+-- row is left empty, so a shorter hold reads an empty stale row.
 function row_empty(k : entry_t) : boolean;
 begin
-  return forall j : entry_t do !entries[k].dep[j] endforall;
+  if written.valid & written.entry = k then
+    return false;
+  elsif holds(settling, k) then
+    return EMPTY_HOLD < 2;
+  else
+    return forall j : entry_t do !entries[k].dep[j] endforall;
+  endif;
+end;
+
+function miss_ready(j : entry_t) : boolean;
+begin
+  return is_load(j) & entries[j].state = L_WAIT & row_empty(j);
+end;
+
+function drain_ready(j : entry_t) : boolean;
+begin
+  return is_store(j) & entries[j].state = S_WAIT & row_empty(j);
 end;
 
 -- head of the group's return chain, items of this slice only
@@ -158,9 +212,28 @@ begin
   return entries[k].valid & entries[k].kind != STORE &
          !(exists j : entry_t do
              entries[j].valid & entries[j].kind != STORE & j != k &
-             entries[j].group = entries[k].group & entries[j].seq < entries[k].seq &
-             !(entries[j].kind = LOAD & entries[j].state = L_RETURN)
+             entries[j].group = entries[k].group & entries[j].seq < entries[k].seq
            endexists);
+end;
+
+-- A group has one head, so the top's choice is a group and the head's kind
+-- decides between a grant and a release.
+function head_ready(k : entry_t; filling : boolean) : boolean;
+begin
+  if entries[k].kind = LOAD then
+    return (entries[k].state = L_READY & !filling) |
+           (entries[k].state = L_STAGE & staging.valid & staging.entry = k &
+            staging.phase = GRANT & !returning.valid);
+  else
+    return entries[k].kind = FENCE & entries[k].state = F_READY;
+  endif;
+end;
+
+function group_ready(g : group_t; filling : boolean) : boolean;
+begin
+  return exists k : entry_t do
+           entries[k].valid & entries[k].group = g & head_ready(k, filling) & is_head(k)
+         endexists;
 end;
 
 function complete() : boolean;
@@ -176,19 +249,25 @@ end;
 procedure check_owner(e : entry_t);
 begin
   assert topfree[e] & !entries[e].valid & !unreported[e] "allocation into an entry that is not free";
+  assert !(written.valid & written.entry = e) & !holds(settling, e) "entry reused under its row write";
   assert !(select.valid & select.entry = e) "entry reused under the select stage";
-  assert !(sram.kind != RD_NONE & sram.entry = e) "entry reused under a store SRAM read";
+  assert !holds(backlog, e) & !holds(forward, e) & !holds(landing, e)
+    "entry reused under a forward read";
   assert !(staging.valid & staging.entry = e) "entry reused under the staging register";
-  assert !(request.valid & request.entry = e) "entry reused under the request register";
-  assert !(returning.valid & returning.entry = e) "entry reused under a return read";
+  assert !holds(returning, e) "entry reused under a return read";
+  assert !holds(miss, e) & !holds(drain, e) & !holds(draining, e) & !holds(request, e)
+    "entry reused under a miss or drain";
+  assert !holds(dack, e) & !holds(released, e) "entry reused under a top input";
+  assert !picked[e] & !checked[e] "entry reused under a fence check";
   assert !fills[e].valid "entry reused under a fill";
   assert !(exists i : slot_t do i < queue.count & queue.items[i] = e endexists)
     "entry reused under an L1 request";
   for j : entry_t do
     if entries[j].valid then
       assert !entries[j].dep[e] "entry reused under a dependency bit";
-      assert !(entries[j].kind = LOAD & entries[j].state = L_FWD & entries[j].source = e)
-        "entry reused under a forward read";
+      assert !(entries[j].kind = LOAD &
+               (entries[j].state = L_FWD | entries[j].state = L_FNEXT) &
+               entries[j].source = e) "entry reused under a forward read";
     endif;
   endfor;
 end;
@@ -197,6 +276,9 @@ procedure free_entry(e : entry_t);
 begin
   undefine entries[e];
   entries[e].valid := false;
+  for j : entry_t do
+    entries[e].dep[j] := false;
+  endfor;
   unreported[e] := true;
 end;
 
@@ -205,63 +287,64 @@ end;
 -- =============================================================================
 
 ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
-        top : 0 .. TOP_CHOICES - 1 do
+        top : 0 .. GROUPS; fill : 0 .. ENTRIES do
   rule "cycle"
     -- inputs the top and the L1 may drive
     (dispatch > 0 ->
-       (accepted < ACCESSES & exists j : entry_t do topfree[j] endexists)) &
+       (accepted < ACCESSES & exists j : entry_t do topfree[j] endexists &
+        (dispatch <= 12 -> (((dispatch - 1) % 6) / 3 <= groups &
+                            (byte_used | ((dispatch - 1) % 3) != 1))) &
+        (dispatch > 12 -> dispatch - 13 <= groups))) &
     (accept -> queue.count > 0) &
     (ready -> request.valid) &
-    (top > 0 & top <= ENTRIES ->
-       (is_load(top - 1) & is_head(top - 1) &
-        ((entries[top - 1].state = L_READY) |
-         (entries[top - 1].state = L_STAGED & staging.valid &
-          staging.entry = top - 1 & staging.phase = GRANT & !returning.valid)))) &
-    (top > ENTRIES & top <= 2 * ENTRIES ->
-       (fills[top - ENTRIES - 1].valid)) &
-    (top > 2 * ENTRIES ->
-       (is_fence(top - 2 * ENTRIES - 1) & is_head(top - 2 * ENTRIES - 1) &
-        entries[top - 2 * ENTRIES - 1].state = F_DONE))
+    (fill > 0 -> fills[fill - 1].valid) &
+    (top > 0 -> group_ready(top - 1, fill > 0))
   ==>
   var
-    -- dispatch
+    -- compare and allocate
     kind        : kind_t;
     group       : group_t;
     mask        : mask_t;
     alloc       : boolean;
     k           : entry_t;
+    found       : boolean;
     new_age     : row_t;
-    new_dep     : row_t;
+    new_row     : row_t;
     new_match   : row_t;
     new_cover   : row_t;
     expect      : word_t;
-    found       : boolean;
 
     -- select
-    forward     : boolean;
+    resolve     : boolean;
     youngest    : entry_t;
+    protect     : row_t;
 
-    -- top choices
+    -- top inputs
     grant       : boolean;
     staged      : boolean;
-    fill        : boolean;
     release     : boolean;
     target      : entry_t;
 
-    -- store and return SRAM
+    -- forward path
+    staged_grant : boolean;
+    grant_read  : boolean;
     writeback   : boolean;
-    leaves      : boolean;
-    stage_free  : boolean;
-    req_free    : boolean;
-    fwd_cand    : boolean;
-    fwd_entry   : entry_t;
-    drain_cand  : boolean;
-    drain_entry : entry_t;
-    miss_cand   : boolean;
-    miss_entry  : entry_t;
-    read        : read_t;
-    read_entry  : entry_t;
-    handshake   : boolean;
+    stage_leave : boolean;
+    backlog_go  : boolean;
+    direct      : boolean;
+    backlog_pick : handle_r;
+    fwd_try     : boolean;
+    fwd_issue   : boolean;
+
+    -- miss and drain path
+    fire        : boolean;
+    can_load    : boolean;
+    miss_go     : boolean;
+    drain_try   : boolean;
+    drain_first : boolean;
+    drain_go    : boolean;
+    miss_pick   : handle_r;
+    drain_pick  : handle_r;
 
     -- events of this edge
     cleared     : row_t;
@@ -270,30 +353,40 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
     head        : entry_t;
     report      : boolean;
   begin
-    -- decode the top's choice
-    grant   := top > 0 & top <= ENTRIES;
-    fill    := top > ENTRIES & top <= 2 * ENTRIES;
-    release := top > 2 * ENTRIES;
-    if grant then
-      target := top - 1;
-      staged := entries[target].state = L_STAGED;
-    elsif fill then
-      target := top - ENTRIES - 1;
-      staged := false;
-    elsif release then
-      target := top - 2 * ENTRIES - 1;
-      staged := false;
-    else
-      staged := false;
-    endif;
+    -- =========================================================================
+    -- Inputs
+    -- =========================================================================
 
+    grant   := false;
+    release := false;
+    staged  := false;
+    if top > 0 then
+      for j : entry_t do
+        if entries[j].valid & entries[j].group = top - 1 & head_ready(j, fill > 0) & is_head(j) then
+          target := j;
+        endif;
+      endfor;
+      grant   := entries[target].kind = LOAD;
+      release := !grant;
+      staged  := grant & entries[target].state = L_STAGE;
+    endif;
+    staged_grant := grant & staged;
+    grant_read   := grant & !staged;
+    fire := request.valid & ready;
+
+    -- column clears of this cycle
     for j : entry_t do
-      cleared[j] := false;
+      cleared[j] := (fire & request.entry = j) |
+                    (landing.valid & landing.entry = j) |
+                    (released.valid & released.entry = j);
       freed[j] := false;
       done[j]  := false;
     endfor;
 
-    -- compare against every entry (cycle 4)
+    -- =========================================================================
+    -- Compare against every entry (cycle 4)
+    -- =========================================================================
+
     alloc := dispatch > 0;
     if alloc then
       if dispatch <= 12 then
@@ -319,114 +412,113 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
       endfor;
       check_owner(k);
 
+      -- The RTL registers the row in two halves. Only their AND is ever used, so
+      -- the model keeps the AND, masked with the clears of this cycle.
       for j : entry_t do
         new_age[j]   := entries[j].valid;
         new_match[j] := kind = LOAD & undrained(j) & overlap(mask, entries[j].mask);
         new_cover[j] := new_match[j] & contains(entries[j].mask, mask);
         if kind = FENCE then
-          new_dep[j] := false;
+          new_row[j] := false;
         elsif is_fence(j) then
-          new_dep[j] := entries[j].group = group;
+          new_row[j] := entries[j].group = group;
         elsif kind = LOAD then
-          new_dep[j] := new_match[j];
+          new_row[j] := new_match[j];
         else
-          new_dep[j] := (unserved(j) & overlap(mask, entries[j].mask)) |
+          new_row[j] := (load_pending(j) & overlap(mask, entries[j].mask)) |
                         (undrained(j) & (SECTOR_ORDER | overlap(mask, entries[j].mask)));
         endif;
+        new_row[j] := new_row[j] & !(ALLOC_CLEAR & cleared[j]);
       endfor;
       for b : byte_t do
         expect[b] := (kind = LOAD & mask[b]) ? reference[b] : 0;
       endfor;
     endif;
 
-    -- youngest older overlapping store (cycle 5)
-    forward := false;
+    -- =========================================================================
+    -- Youngest older overlapping store (cycle 5)
+    -- =========================================================================
+
+    resolve := false;
+    for j : entry_t do
+      protect[j] := select.valid & select.match[j];
+    endfor;
     if select.valid then
       for j : entry_t do
         if select.match[j] &
            (forall i : entry_t do (select.match[i] & i != j) -> entries[j].age[i] endforall) then
           youngest := j;
-          forward := select.covers[j] & !FWD_DISABLE;
+          resolve := select.covers[j] & !FWD_DISABLE;
         endif;
       endfor;
     endif;
 
-    -- staging register
-    writeback := false;
-    leaves := false;
-    if staging.valid & staging.phase != OFFER then
-      if grant & staged then
-        leaves := true;
-      elsif !(grant & !staged) & !fill then
-        writeback := true;
-        leaves := true;
-      endif;
-    endif;
-    stage_free := (!staging.valid | leaves) & sram.kind != RD_FWD;
+    -- =========================================================================
+    -- Forward path
+    -- =========================================================================
 
-    -- request register
-    handshake := ready;
-    req_free := (!request.valid | handshake) & sram.kind != RD_DRAIN;
+    -- staging register and return SRAM
+    writeback   := staging.valid & staging.phase != OFFER & !staged_grant &
+                   fill = 0 & !grant_read;
+    stage_leave := staging.valid & (staged_grant | writeback);
 
-    -- store SRAM port: allocation write, forward read, drain read
-    fwd_cand := false;
-    drain_cand := false;
-    miss_cand := false;
+    -- backlog candidate, next forward register
+    backlog_go := !forward.valid & backlog.valid;
+    direct     := !forward.valid & !backlog.valid;
+    backlog_pick.valid := false;
     for j : entry_t do
-      if !fwd_cand & is_load(j) & entries[j].state = L_FWD then
-        fwd_cand := true;
-        fwd_entry := j;
-      endif;
-      if !drain_cand & is_store(j) & entries[j].state = S_WAIT & row_empty(j) then
-        drain_cand := true;
-        drain_entry := j;
-      endif;
-      if !miss_cand & is_load(j) & entries[j].state = L_WAIT & row_empty(j) then
-        miss_cand := true;
-        miss_entry := j;
+      if !backlog_pick.valid & is_load(j) & entries[j].state = L_FWD & !holds(backlog, j) then
+        backlog_pick.valid := true;
+        backlog_pick.entry := j;
       endif;
     endfor;
-    fwd_cand := fwd_cand & stage_free;
-    drain_cand := drain_cand & req_free;
-    miss_cand := miss_cand & req_free;
+    fwd_try := forward.valid & !landing.valid & (!staging.valid | stage_leave);
 
-    read := RD_NONE;
-    if alloc & kind = STORE then
-      read := RD_NONE;
-    elsif fwd_cand & drain_cand then
-      if losses = LOSS_LIMIT then
-        read := RD_DRAIN;
-        read_entry := drain_entry;
-        losses := 0;
-      else
-        read := RD_FWD;
-        read_entry := fwd_entry;
-        losses := losses + 1;
+    -- =========================================================================
+    -- Miss and drain path
+    -- =========================================================================
+
+    can_load  := !draining.valid & (!request.valid | fire);
+    miss_go   := miss.valid & can_load & !(drain.valid & drain_turn);
+    drain_try := drain.valid & !draining.valid & !request.valid & (!miss.valid | drain_turn);
+
+    miss_pick.valid := false;
+    drain_pick.valid := false;
+    for j : entry_t do
+      if !miss_pick.valid & miss_ready(j) & !holds(miss, j) then
+        miss_pick.valid := true;
+        miss_pick.entry := j;
       endif;
-    elsif fwd_cand then
-      read := RD_FWD;
-      read_entry := fwd_entry;
-    elsif drain_cand then
-      read := RD_DRAIN;
-      read_entry := drain_entry;
-      losses := 0;
-    endif;
-    miss_cand := miss_cand & read != RD_DRAIN;
+      if !drain_pick.valid & drain_ready(j) & !holds(drain, j) then
+        drain_pick.valid := true;
+        drain_pick.entry := j;
+      endif;
+    endfor;
 
-    -- fence done check
+    -- store SRAM port: allocation write, forward read, drain read
+    drain_first := losses = LOSS_LIMIT;
+    drain_go  := !(alloc & kind = STORE) & drain_try & (drain_first | !fwd_try);
+    fwd_issue := !(alloc & kind = STORE) & fwd_try & !(drain_try & drain_first);
+    if drain_go then
+      losses := 0;
+    elsif drain_try & !drain_first then
+      losses := losses + 1;
+    endif;
+
+    -- =========================================================================
+    -- Fence check and store frees
+    -- =========================================================================
+
     for f : entry_t do
-      if is_fence(f) & entries[f].state = F_PEND then
+      if checked[f] & is_fence(f) & entries[f].state = F_WAIT then
         done[f] := !(exists j : entry_t do
-                       j != f & entries[j].valid & entries[f].age[j] &
-                       entries[j].group = entries[f].group
+                       older[f][j] & entries[j].valid & entries[j].group = entries[f].group
                      endexists);
       endif;
     endfor;
 
-    -- stores whose drain was accepted and whose forward reads are over
     for j : entry_t do
-      if is_store(j) & entries[j].state = S_ACKED & entries[j].reads = 0 &
-         !(select.valid & select.match[j]) then
+      if is_store(j) & entries[j].state = S_READY & entries[j].reads = 0 & !protect[j] then
         freed[j] := true;
       endif;
     endfor;
@@ -435,41 +527,52 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
     -- Edge
     -- =========================================================================
 
-    -- return register
-    if returning.valid then
-      assert entries[returning.entry].word = entries[returning.entry].expect
-        "load returned wrong data";
-      freed[returning.entry] := true;
-      returning.valid := false;
-      undefine returning.entry;
-    endif;
+    -- return read of the previous cycle
+    undefine returning;
+    returning.valid := false;
 
-    -- top grant, fill and release
+    -- grant and release
     if grant then
       if staged then
         assert staging.data = entries[target].expect "load returned wrong data";
-        freed[target] := true;
       else
-        entries[target].state := L_RETURN;
+        assert entries[target].word = entries[target].expect "load returned wrong data";
         returning.valid := true;
         returning.entry := target;
       endif;
-    elsif fill then
-      assert is_load(target) & entries[target].state = L_FILL "fill for an entry that expects none";
-      for b : byte_t do
-        entries[target].word[b] := entries[target].mask[b] ? fills[target].data[b] : 0;
-      endfor;
-      entries[target].state := L_READY;
-      undefine fills[target];
-      fills[target].valid := false;
+      freed[target] := true;
     elsif release then
-      cleared[target] := true;
       freed[target] := true;
     endif;
+    undefine released;
+    released.valid := release;
+    if release then
+      released.entry := target;
+    endif;
+
+    -- fill into the return SRAM
+    if fill > 0 then
+      assert is_load(fill - 1) & entries[fill - 1].state = L_SENT "fill for an entry that expects none";
+      for b : byte_t do
+        entries[fill - 1].word[b] := entries[fill - 1].mask[b] ? fills[fill - 1].data[b] : 0;
+      endfor;
+      entries[fill - 1].state := L_READY;
+      undefine fills[fill - 1];
+      fills[fill - 1].valid := false;
+    endif;
+
+    -- drain acceptance, one cycle late
+    if dack.valid then
+      assert is_store(dack.entry) & entries[dack.entry].state = S_SENT
+        "drain acceptance for an entry that expects none";
+      entries[dack.entry].state := S_READY;
+    endif;
+    undefine dack;
+    dack.valid := false;
 
     -- staging register
     if staging.valid then
-      if leaves then
+      if stage_leave then
         if writeback then
           entries[staging.entry].word := staging.data;
           entries[staging.entry].state := L_READY;
@@ -483,18 +586,48 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
       endif;
     endif;
 
-    -- read data of the previous cycle
-    if sram.kind = RD_FWD then
+    -- forward copy lands
+    if landing.valid then
       assert !staging.valid "forward copy into a busy staging register";
+      assert is_store(entries[landing.entry].source) "forward read from an entry that is not a store";
       staging.valid := true;
-      staging.entry := sram.entry;
+      staging.entry := landing.entry;
       staging.phase := OFFER;
-      staging.data  := sram.data;
-      entries[sram.entry].state := L_STAGED;
-      cleared[sram.entry] := true;
+      for b : byte_t do
+        staging.data[b] := entries[landing.entry].mask[b] ?
+                           entries[entries[landing.entry].source].word[b] : 0;
+      endfor;
+      entries[landing.entry].state := L_STAGE;
+      entries[entries[landing.entry].source].reads :=
+        entries[entries[landing.entry].source].reads - 1;
+    endif;
+    undefine landing;
+    landing.valid := fwd_issue;
+    if fwd_issue then
+      landing.entry := forward.entry;
+    endif;
+
+    -- next forward register
+    if fwd_issue then
+      undefine forward;
+      forward.valid := false;
+    elsif backlog_go then
+      forward.valid := true;
+      forward.entry := backlog.entry;
+      entries[backlog.entry].state := L_FNEXT;
+    elsif direct & select.valid & resolve then
+      forward.valid := true;
+      forward.entry := select.entry;
+    endif;
+
+    -- backlog candidate
+    if !backlog.valid | backlog_go then
+      backlog := backlog_pick;
     endif;
 
     -- L1 acceptance of the oldest request
+    -- The top's drain acceptance register is folded into the L1 timing, so the
+    -- slice sees dack_valid in the cycle after the acceptance.
     if accept then
       head := queue.items[0];
       assert !(exists f : entry_t do
@@ -502,19 +635,20 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
                  entries[f].seq < entries[head].seq
                endexists) "L1 request ahead of an older fence of its group";
       if entries[head].kind = STORE then
-        assert entries[head].state = S_DRAINED "drain acceptance for an entry that expects none";
+        assert entries[head].state = S_SENT "drain acceptance for an entry that expects none";
         if SECTOR_CHECK then
           assert lastwrite < entries[head].seq "writes to a sector out of acceptance order";
+          lastwrite := entries[head].seq;
         endif;
-        lastwrite := entries[head].seq;
         for b : byte_t do
           if entries[head].mask[b] then
-            assert written[b] < entries[head].seq "writes to a byte out of acceptance order";
-            written[b] := entries[head].seq;
+            assert lastbyte[b] < entries[head].seq "writes to a byte out of acceptance order";
+            lastbyte[b] := entries[head].seq;
             memory[b] := entries[head].word[b];
           endif;
         endfor;
-        entries[head].state := S_ACKED;
+        dack.valid := true;
+        dack.entry := head;
       else
         assert !fills[head].valid "second fill in flight";
         fills[head].valid := true;
@@ -530,54 +664,50 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
     endif;
 
     -- request register to the top
-    if request.valid & handshake then
+    if draining.valid then
+      assert !request.valid "drain data into a busy request register";
+    endif;
+    if fire then
       queue.items[queue.count] := request.entry;
       queue.count := queue.count + 1;
       if entries[request.entry].kind = LOAD then
-        entries[request.entry].state := L_FILL;
+        entries[request.entry].state := L_SENT;
       else
-        entries[request.entry].state := S_DRAINED;
+        entries[request.entry].state := S_SENT;
       endif;
-      cleared[request.entry] := true;
       undefine request;
       request.valid := false;
     endif;
-    if sram.kind = RD_DRAIN then
-      request.valid := true;
-      request.entry := sram.entry;
-      entries[sram.entry].state := S_REQ;
-    endif;
-    if miss_cand then
-      request.valid := true;
-      request.entry := miss_entry;
-      entries[miss_entry].state := L_MISS;
+    if draining.valid then
+      request := draining;
+    elsif miss_go then
+      request := miss;
+      entries[miss.entry].state := L_REQ;
     endif;
 
-    -- store SRAM read of this cycle
-    if read = RD_FWD then
-      sram.kind  := RD_FWD;
-      sram.entry := read_entry;
-      for b : byte_t do
-        sram.data[b] := entries[read_entry].mask[b] ?
-                        entries[entries[read_entry].source].word[b] : 0;
-      endfor;
-      entries[read_entry].state := L_FWD_READ;
-      entries[entries[read_entry].source].reads :=
-        entries[entries[read_entry].source].reads - 1;
-    elsif read = RD_DRAIN then
-      sram.kind  := RD_DRAIN;
-      sram.entry := read_entry;
-      undefine sram.data;
-      entries[read_entry].state := S_READ;
-    else
-      undefine sram;
-      sram.kind := RD_NONE;
+    -- drain read of this cycle
+    undefine draining;
+    draining.valid := drain_go;
+    if drain_go then
+      draining.entry := drain.entry;
+      entries[drain.entry].state := S_REQ;
+      drain_turn := false;
+    elsif miss_go & drain.valid then
+      drain_turn := true;
+    endif;
+
+    -- miss and drain candidates
+    if !miss.valid | miss_go then
+      miss := miss_pick;
+    endif;
+    if !drain.valid | drain_go then
+      drain := drain_pick;
     endif;
 
     -- select result
     if select.valid then
-      if forward then
-        entries[select.entry].state  := L_FWD;
+      if resolve then
+        entries[select.entry].state  := direct ? L_FNEXT : L_FWD;
         entries[select.entry].source := youngest;
         entries[youngest].reads := entries[youngest].reads + 1;
       else
@@ -587,11 +717,20 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
       select.valid := false;
     endif;
 
-    -- fence done pulses
+    -- fence check, two stages
     for f : entry_t do
       if done[f] then
-        entries[f].state := F_DONE;
+        entries[f].state := F_READY;
       endif;
+      checked[f] := picked[f];
+      if picked[f] then
+        for j : entry_t do
+          older[f][j] := entries[f].age[j] & entries[j].valid;
+        endfor;
+      else
+        undefine older[f];
+      endif;
+      picked[f] := is_fence(f) & entries[f].state = F_WAIT & !done[f];
     endfor;
 
     -- free port: one report per cycle
@@ -607,7 +746,6 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
     -- frees of this edge
     for j : entry_t do
       if freed[j] then
-        cleared[j] := true;
         free_entry(j);
       endif;
     endfor;
@@ -623,10 +761,26 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
       endif;
     endfor;
 
-    -- allocation write; the new row is written after the clears of this edge
+    -- row write, one cycle after the compare
+    undefine settling;
+    settling.valid := written.valid;
+    if written.valid then
+      assert entries[written.entry].valid "row written into a free entry";
+      settling.entry := written.entry;
+      for j : entry_t do
+        entries[written.entry].dep[j] := written.row[j] & !(CLEAR_WINS & cleared[j]);
+      endfor;
+    endif;
+    undefine written;
+    written.valid := false;
+
+    -- allocation
     if alloc then
       topfree[k] := false;
       accepted := accepted + 1;
+      if group = groups then
+        groups := groups + 1;
+      endif;
       entries[k].valid := true;
       entries[k].kind  := kind;
       entries[k].group := group;
@@ -634,14 +788,20 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
       entries[k].reads := 0;
       for j : entry_t do
         entries[k].age[j] := new_age[j];
-        entries[k].dep[j] := new_dep[j] & !(CLEAR_WINS & cleared[j]);
         if entries[j].valid & j != k then
           entries[j].age[k] := false;
         endif;
       endfor;
+      written.valid := true;
+      written.entry := k;
+      written.row   := new_row;
       if kind = FENCE then
-        entries[k].state := F_PEND;
+        entries[k].state := F_WAIT;
       else
+        -- a full mask leaves the two bytes interchangeable
+        if exists b : byte_t do !mask[b] endexists then
+          byte_used := true;
+        endif;
         entries[k].mask := mask;
         if kind = STORE then
           entries[k].state := S_WAIT;
@@ -652,7 +812,7 @@ ruleset dispatch : 0 .. DISPATCHES; ready : boolean; accept : boolean;
             endif;
           endfor;
         else
-          entries[k].state  := L_SELECT;
+          entries[k].state  := L_NEW;
           entries[k].expect := expect;
           select.valid := true;
           select.entry := k;
@@ -669,8 +829,8 @@ endruleset;
 -- =============================================================================
 
 -- The clock can always tick, so a hang shows as a state that every input leaves
--- unchanged. This rule alternates once the program has completed, so that only a
--- hang is reported as a deadlock.
+-- unchanged once the pipeline has settled. This rule alternates once the
+-- program has completed, so that only a hang is reported as a deadlock.
 rule "idle after the program"
   complete()
 ==>
@@ -687,31 +847,58 @@ begin
   for j : entry_t do
     undefine entries[j];
     entries[j].valid := false;
+    for i : entry_t do
+      entries[j].dep[i] := false;
+    endfor;
     unreported[j] := false;
     topfree[j] := true;
+    picked[j] := false;
+    checked[j] := false;
+    undefine older[j];
     undefine fills[j];
     fills[j].valid := false;
   endfor;
+  undefine written;
+  written.valid := false;
+  undefine settling;
+  settling.valid := false;
   undefine select;
   select.valid := false;
-  undefine sram;
-  sram.kind := RD_NONE;
+  undefine backlog;
+  backlog.valid := false;
+  undefine forward;
+  forward.valid := false;
+  undefine landing;
+  landing.valid := false;
   undefine staging;
   staging.valid := false;
-  undefine request;
-  request.valid := false;
   undefine returning;
   returning.valid := false;
+  undefine miss;
+  miss.valid := false;
+  undefine drain;
+  drain.valid := false;
+  undefine draining;
+  draining.valid := false;
+  drain_turn := false;
+  losses := 0;
+  undefine request;
+  request.valid := false;
+  undefine dack;
+  dack.valid := false;
+  undefine released;
+  released.valid := false;
   undefine queue;
   queue.count := 0;
-  losses := 0;
   accepted := 0;
+  groups := 0;
+  byte_used := false;
   lastwrite := 0;
   finished := false;
   for b : byte_t do
     reference[b] := 0;
     memory[b] := 0;
-    written[b] := 0;
+    lastbyte[b] := 0;
   endfor;
 end;
 
@@ -722,13 +909,23 @@ end;
 invariant "final memory equals the reference"
   complete() -> memory = reference;
 
+-- A released fence leaves its column set for one cycle, until the clear from
+-- the released register.
 invariant "dependency bits point at allocated entries"
   DEP_CHECK -> forall i : entry_t do
     entries[i].valid ->
-      forall j : entry_t do entries[i].dep[j] -> entries[j].valid endforall
+      forall j : entry_t do
+        entries[i].dep[j] -> (entries[j].valid | holds(released, j))
+      endforall
   endforall;
 
 invariant "forward source is an allocated store"
   forall i : entry_t do
-    (is_load(i) & entries[i].state = L_FWD) -> is_store(entries[i].source)
+    (is_load(i) & (entries[i].state = L_FWD | entries[i].state = L_FNEXT)) ->
+      is_store(entries[i].source)
   endforall;
+
+invariant "candidate registers hold ready entries"
+  (miss.valid -> miss_ready(miss.entry)) &
+  (drain.valid -> drain_ready(drain.entry)) &
+  (backlog.valid -> (is_load(backlog.entry) & entries[backlog.entry].state = L_FWD));

@@ -33,7 +33,14 @@ for setting in "$@"; do
 done
 
 # verifier
-rumur --threads 4 --deadlock-detection "$deadlock" --output "$out/$variant.c" "$source"
+# A passing variant has no trace to print, and recording one takes about a
+# third of the run time. A failing run still names the broken property.
+trace=diff
+if [ "$expect" = pass ]; then
+  trace=off
+fi
+rumur --threads 4 --deadlock-detection "$deadlock" --counterexample-trace "$trace" \
+  --output "$out/$variant.c" "$source"
 cc -O2 -mcx16 -o "$out/$variant" "$out/$variant.c" -lpthread
 
 # check
