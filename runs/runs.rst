@@ -36,8 +36,14 @@ final-1         top        clock tree             -90.6            -17.4        
 signoff-slice-1 slice      whole sign-off         -14.0            n/a          passed    0 DRC       see the record
 top-route-1     top        clock tree             -93.7            -12.8        -2.4      1,110       grt overflow 95,831
 gatesim-2       slice      netlist simulation     n/a              n/a          n/a       n/a         24 of 24 pass
+final-2         slice      GDS and views          -13.4            -0.07        +9.6      0 DRC       19 hold buffers taken out
+signoff-slice-2 slice      whole sign-off         -6.1             n/a          +9.4      0 DRC       27 passed, open: slack
+top-route-2     top        global route           -89.5 (cts)      -10.98       -1.7      26,250      3,075 hold cells
+top-route-3     top        first router pass      -114.5 (cts)     -22.60       +0.02     21,783      660,484 faults, stopped
+final-3         slice      GDS and views          -13.8            -0.06        +10.0     0 DRC       373 hold buffers taken out
+top-route-4     top        GDS, with faults       -111.4 (cts)     -13.32       +0.85     27,332      377,289 router faults
 ==============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the slice's whole sign-off run, as the sign-off
 command's ``--record`` option writes them. The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2) and
-``2026-12-24-freeze.rst`` (from slice-place-4).
+``2026-12-24-freeze.rst`` (from slice-place-4) and ``2026-12-24-routing.rst`` (from final-2).

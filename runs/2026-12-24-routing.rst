@@ -1,0 +1,171 @@
+.. ==============================================================
+.. 2026-12-24-routing.rst
+.. Slice timing closure and the top's first routed layout
+.. ==============================================================
+
+===================================================
+Slice timing closure and the top's first routed layout
+===================================================
+
+1 Scope
+=======
+
+These runs closed the slice's setup slack at sign-off, found why the top's ports need hold
+cells, and took the top through detailed routing to a GDS with its overflow and router faults
+left in. The RTL and the outline are those frozen at commit 32d173d. All slack is at SS with
+5% OCV and the setup uncertainty, and hold is at FF unless a corner is named.
+
+2 Slice setup
+=============
+
+The whole sign-off run signoff-slice-1 missed setup by 14.0 ps from ``fill_valid`` into the
+return SRAM's write data. The path carried five hold buffers behind the fill and BIST data
+select, 165 ps at SS, while the extracted hold slack at that pin was 49 ps at FF::
+
+   _32698_/Y (OA331x2)    106.4   795.3 v
+   hold13392/Y (BUFx2)     58.1   853.3 v
+   ...
+   hold27622/Y (BUFx2)     33.8   960.7 v
+   u_return_ram.u_ram/wd_in[0]           slack -8.95 (flow), hold slack 49.1 at FF
+
+Earlier stages had padded these ends to their hold margin on estimated wires. The repair on
+extracted wires now takes out, on each path within 25 ps of the setup margin, as many hold
+buffers as the path's extracted hold slack, less the hold margin, pays for. The choice is
+made on one timing update, because a net that loses a buffer has no extracted wire until it is
+routed again. A first version took one buffer a path and only on paths that missed in the
+flow's own timing, and it left the sign-off's miss at -6.1 ps.
+
+The following table gives the slice before and after the change.
+
+=================  ===========  ==============  =================  ===============
+Run                Buffers out  Flow setup      Sign-off setup     Sign-off hold
+=================  ===========  ==============  =================  ===============
+final-1            0            -14.3 ps        -14.0 ps, 22 ends  +9.4 ps
+final-2            19           -13.4 ps        -6.1 ps, 13 ends   +9.4 ps
+final-3            373          -13.8 ps        +1.8 ps            +9.6 ps
+=================  ===========  ==============  =================  ===============
+
+The flow's own extraction still reads -13.8 ps on the ``land_group`` outputs, which leave a
+register behind a clock gate 38 ps after the reference register and pass twelve gate levels.
+The sign-off's extraction reads that path as met. The flow's figure stays in
+``signoff/pending`` under the project's own key ``lsq_slice.flow_slack.setup``, which CI's
+slack check reads. A repair with the router's own routed-timing command (one extraction,
+repair and route per round, with useful skew) reached -9.7 ps in the flow and was not taken
+in. The sign-off figures are estimates where a path touches an SRAM, whose view is typical
+only.
+
+3 Port hold at the top
+======================
+
+After the clock tree, hold repair at the top put about 6,300 buffers at the two port ends of
+the spine. The reason is in the constraints. The ports' inputs may change as soon as the clock
+reaches the mean register (minimum input delay 0, as the specification's limits allow), and
+the input delay takes the reference register's early arrival while the port register reads
+its own late arrival, each under 5% OCV, with no common path credited::
+
+   0.00  360.22   u_order.deep_q[32]/CLK (reference, early)
+   0.00  361.45 v u_fill.input_data_q[108]/D
+         433.89 ^ u_fill.input_data_q[108]/CLK (late, behind a clock gate)
+         449.30   data required time
+         -87.85   slack (VIOLATED)
+
+With a tree of about 420 ps at SS, every one of the some 900 input bits needs 50 to 90 ps of
+delay near its pin. Hold repair at the top may now use the HB delay cells, which give several
+buffers' delay in one cell, while setup and design rule repair still may not. In run
+top-route-2 the clock-tree stage put in 3,075 hold cells, and the global route's overflow after
+the tree fell from 95,831 to 26,250 tracks.
+
+4 Top routability
+=================
+
+At placement the global route overflows by 1,110 to 2,749 tracks, but the clock nets are not
+routed there. After the clock tree they add about 400,000 tracks of demand (from 3.09 to 3.49
+million) in a spine whose rows are 82% full, and the overflow is 21,783 to 27,332 tracks in
+the runs below. The picture shows where it lies: along the spine's west edge for its whole
+height, where the buffer trees of the buses to the four west slices stand, and in two lines
+at about 248 and 270 um. The east edge, with the same slice pins, has almost none. The cause
+of that difference was not found.
+
+.. image:: img/lsq_top_grt_congestion.png
+   :width: 516
+   :alt: global-route overflow of run top-route-4, one pixel a micron
+
+The picture is written by ``scripts/congestion_map.py`` from the global route's report, and
+the layout picture ``img/lsq_top_final.png`` by the flow's picture step.
+
+The following attempts were judged at placement or global route.
+
+========================  =======================================  ===================
+Attempt                   What changed                             Result
+========================  =======================================  ===================
+repair share              setup repair at placement on 10% of the  area 108,335 um2,
+                          failing ends                             overflow 2,435
+area price                area valued three times higher in timed  area 108,370 um2,
+                          placement                                overflow 3,787
+untimed placement         global placement without timing          WNS -538 ps,
+                                                                   overflow 134,508
+layer adjustment          M4 0.10 and M6 0.05 over the spine,      overflow 14,271
+                          instead of 0.20 and 0.15                 against 21,783
+========================  =======================================  ===================
+
+Timed placement spends 35% more cell area on buffers and sizes for slew, load and fanout,
+which untimed placement then adds in its own repair, so neither repair setting changed the
+area. The layer adjustment was not taken in, since it alone does not remove the overflow.
+
+5 Top route
+===========
+
+Since the spine overflows, the top now keeps its overflow and router faults instead of
+stopping, so that it reaches GDS and a whole sign-off run that lists every fault. Such a level
+gets no repair on global routes (in top-route-3 hold repair met 97 ps of false misses on clock
+wires that went round, and its buffers took setup from -114 to -688 ps), three passes of the
+detailed router instead of 64, no repair on extracted wires, and no parasitics, because the
+extractor keeps none for a layout with shorts (55,014 here). The slice still stops on any
+fault.
+
+The following table gives the top runs of this record.
+
+==============  ==================  ==================  ===========  ====================
+Run             Placed setup        Clock tree setup /  Overflow     Notes
+                (place / grt)       hold                after tree
+==============  ==================  ==================  ===========  ====================
+top-route-2     -74 / -136          -89.5 / -1.7        26,250       slice views of
+                                                                     final-1
+top-route-3     -66.9 / -127.4      -114.5 / +0.02      21,783       grt repair to -688
+                                                                     ps, route stopped
+top-route-4     -69.6 / -191.5      -111.4 / +0.85      27,332       377,289 router faults
+==============  ==================  ==================  ===========  ====================
+
+In top-route-4 the router left 377,289 faults after three passes (180,834 shorts, 93,834
+end-of-line keep-outs, 42,286 cut spacings, 35,347 end-of-line spacings and 16,309 metal
+spacings), from 533,720 after the first. The layout was filled and merged to a GDS of 144
+cells.
+
+6 Slice sign-off
+================
+
+The whole sign-off run signoff-slice-3 was made on run final-3, built at commit 06d002d (later
+commits change only the path of a level routed with faults, which the slice does not take).
+It ended SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt, levels, goals and
+faults not applicable. The following table gives its main figures.
+
+================================  ==============================================
+Figure                            Value
+================================  ==============================================
+Setup slack, func, SS / TT / FF   +1.8 / +124.9 / +184.5 ps
+Hold slack, func, SS / TT / FF    +18.2 / +16.2 / +9.6 ps
+Clock latency, skew, port skew    200.1, 34.2 and 23.9 ps at SS
+Clock slew                        24.4 ps
+Router and DRC violations         0 and 0 (42,204 stock markers not judged)
+Static IR drop                    0.318% (2.23 mV)
+Power in the bench workload       22.8 mW, 13.8 mW of it in the SRAMs
+Placed cells, cell area           40,163, 6,126 um2
+Coverage, lines and branches      100% and 100%
+Mutants caught                    90% (control mutants 90%)
+Netlist simulation                24 of 24 runs
+================================  ==============================================
+
+Paths that touch an SRAM are estimates, because its timing view is typical only, and so are
+power and IR drop, which count the SRAM's power as its view states it. The run was made
+without ``--record``, so ``signoff.csv`` still holds the slice figures of signoff-slice-1. The
+earlier run signoff-slice-2 on final-2 passed every check but slack (-6.1 ps, 13 ends).
