@@ -35,6 +35,11 @@ lef  = "build/lsq_slice/lsq_slice.lef"
 gds  = "build/lsq_slice/final.gds"
 lib  = { slow = "build/lsq_slice/lsq_slice_SS.lib", typical = "build/lsq_slice/lsq_slice_TT.lib", fast = "build/lsq_slice/lsq_slice_FF.lib" }
 
+[[allow]]
+what   = "unread_input"
+names  = ["req_addr[0]", "req_addr[1]"]
+reason = "the two low address bits select nothing: an access names a whole sector, and configuration registers go by req_addr[7:2] (GRUNDY-LSQ interface, section 7)"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
