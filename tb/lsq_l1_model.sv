@@ -75,6 +75,23 @@ module lsq_l1_model
     return responses.size() == 0 && !rsp_valid_q;
   endfunction
 
+  // Make fills of outstanding reads due at once
+  function automatic void hurry(logic [ID_BITS-1:0] id);
+    foreach (responses[i]) begin
+      if (responses[i].id == id) begin
+        responses[i].due = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void hurry_all();
+    foreach (responses[i]) begin
+      if (responses[i].due > cycle) begin
+        responses[i].due = cycle;
+      end
+    end
+  endfunction
+
   function automatic void fail(string message);
     error_count++;
     $display("BENCH FAIL %0t: %s", $time, message);

@@ -28,6 +28,9 @@ module lsq_tb;
   localparam int FENCE_HOLD        = 60;
   localparam int OVERLAP_SETUP     = 400;
   localparam int REUSE_TRIAL_CYCLES = 100;
+  localparam int FENCE_PROBE_HOLD  = 32;
+  localparam int MISS_STREAM_LOADS = 150;
+  localparam int GROUP_ZERO_OFFSETS = 24;
   // Fillers outlast the issue of themselves and of the stores behind them
   localparam int FILLER_LATENCY    = SLICES * ENTRIES + 100;
   localparam int IDLE_TIMEOUT      = 6000;
@@ -172,8 +175,9 @@ module lsq_tb;
   logic [TEX_BITS-1:0] tex_newer    = '0;
   longint unsigned tex_beats        = 0;
 
-  // L1 ids seen on the link, by direction and sector
+  // L1 ids and acceptance edges seen on the link, by direction and sector
   logic [ID_BITS-1:0] link_id [logic [SECTOR_BITS:0]];
+  longint             link_edge [logic [SECTOR_BITS:0]];
 
   // Measurements
   bit              measure_accepts  = 1'b0;
@@ -438,7 +442,8 @@ module lsq_tb;
         end
         if (l1_req_valid && l1_req_ready) begin
           model.l1_accepted(l1_req_write, l1_req_addr, l1_req_mask, l1_req_data);
-          link_id[{l1_req_write, l1_req_addr}] = l1_req_id;
+          link_id[{l1_req_write, l1_req_addr}]   = l1_req_id;
+          link_edge[{l1_req_write, l1_req_addr}] = edge_count;
           last_progress = edge_count;
         end
         l1_stalled = l1_req_valid && !l1_req_ready;
@@ -1248,6 +1253,70 @@ module lsq_tb;
     set_l1(12, 100, 1'b0, 0);
   endtask
 
+  // Group 0 holds a single item when the next access of the group is
+  // appended, in each cycle around that item's grant. The item is a
+  // forwarded load granted from the staging register or a missed load
+  // granted from the return SRAM, and the appended access an ERROR or a
+  // load.
+  task automatic directed_group_zero();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+
+    set_l1(4, 100, 1'b0, 0);
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int offset = 0; offset < GROUP_ZERO_OFFSETS; offset++) begin
+        if (variant < 2) begin
+          sector = fresh_sector();
+          mask   = random_mask();
+          store(sector, mask, 6'd1);
+          load(sector, subset_mask(mask), 6'd0);
+        end else begin
+          load(fresh_sector(), random_mask(), 6'd0);
+        end
+        wait_cycles(offset);
+        if (variant == 1) begin
+          load(fresh_sector(), random_mask(), 6'd0);
+        end else begin
+          issue(3'd6 + 3'(urand(2)), sector_addr(fresh_sector()), random_mask(), random_word(), 6'd0);
+        end
+        load(fresh_sector(), random_mask(), 6'd0);
+        wait_idle();
+      end
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // A store and a fence or barrier behind it wait in one slice while loads
+  // of other groups keep that slice's miss path busy. The fence must be
+  // acknowledged while the stream still runs, because its acknowledgment
+  // may not depend on other groups' traffic coming to an end.
+  task automatic directed_miss_stream();
+    logic [SLICE_BITS-1:0] slice;
+    logic [GROUP_BITS-1:0] group;
+    longint                start;
+
+    set_l1(9, 100, 1'b0, 0);
+    for (int trial = 0; trial < 2; trial++) begin
+      slice = SLICE_BITS'(urand(SLICES));
+      group = random_group();
+      for (int i = 0; i < 8; i++) begin
+        load(slice_sector(slice), random_mask(), group + 6'(1 + i % 4));
+      end
+      store(slice_sector(slice), random_mask(), group);
+      start = edge_count;
+      fence(trial == 1, group);
+      for (int i = 0; i < MISS_STREAM_LOADS; i++) begin
+        load(slice_sector(slice), random_mask(), group + 6'(1 + i % 4));
+      end
+      if (model.stores.size() != 0 || model.expected[group].size() != 0) begin
+        fail($sformatf("store of group %0d in slice %0d undrained or its fence unacknowledged after %0d cycles of misses",
+                       group, slice, edge_count - start));
+      end
+      wait_idle();
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
   task automatic run_directed();
     set_return(100, 1'b0);
     set_l1(12, 100, 1'b0, 0);
@@ -1262,6 +1331,8 @@ module lsq_tb;
     directed_overtake();
     directed_group_stream();
     directed_fences();
+    directed_group_zero();
+    directed_miss_stream();
   endtask
 
   // ==========================================================================
@@ -1280,11 +1351,21 @@ module lsq_tb;
   // With the L1 stalled nothing completes, so the stores of a round take
   // entries 0 upward. Loads forwarded from them follow. Every entry must be
   // free again shortly after the round has completed, or the next round's
-  // ids move up.
-  task automatic entries_lowest_free(logic [SLICE_BITS-1:0] slice, int stores, int loads, int hold = 0);
+  // ids move up. With waiters, slow loads are then offered to the full
+  // slice, each needing one more freed entry. The first must take the entry
+  // of the store whose drain the L1 accepted first, and the port must take
+  // each one within the margin of the drain that freed an entry for every
+  // waiter two places ahead of it, since the input register and the
+  // ingress register each hold one access.
+  task automatic entries_lowest_free(logic [SLICE_BITS-1:0] slice, int stores, int loads, int hold = 0,
+                                     int waiters = 0);
     logic [SECTOR_BITS-1:0] sectors [$];
     logic [MASK_BITS-1:0]   masks [$];
+    logic [SECTOR_BITS-1:0] waiter_sectors [$];
+    longint                 waiter_edges [$];
+    longint                 drain_edges [$];
     int                     pick;
+    int                     first;
 
     hold_l1(1'b1);
     for (int i = 0; i < stores; i++) begin
@@ -1296,12 +1377,52 @@ module lsq_tb;
       pick = urand(stores);
       load(sectors[pick], subset_mask(masks[pick]), random_group());
     end
-    wait_cycles(hold);
-    hold_l1(1'b0);
-    wait_idle();
+    if (waiters > 0) begin
+      set_l1(EDGE_LIMIT, 100, 1'b0, 0);
+    end
+    fork
+      begin
+        wait_cycles(hold);
+        hold_l1(1'b0);
+      end
+      for (int i = 0; i < waiters; i++) begin
+        waiter_sectors.push_back(slice_sector(slice));
+        load(waiter_sectors[i], random_mask(), random_group());
+        waiter_edges.push_back(edge_count - 1);
+      end
+    join
+    while (model.stores.size() != 0) begin
+      @(posedge core_clk);
+    end
     for (int i = 0; i < stores; i++) begin
       check_link_id(1'b1, sectors[i], slice, i);
     end
+
+    // Waiters against the order of the drains
+    if (waiters > 0) begin
+      first = 0;
+      for (int i = 0; i < stores; i++) begin
+        drain_edges.push_back(link_edge[{1'b1, sectors[i]}]);
+        if (drain_edges[i] < drain_edges[first]) begin
+          first = i;
+        end
+      end
+      drain_edges.sort();
+      for (int i = 2; i < waiters; i++) begin
+        if (waiter_edges[i] - drain_edges[i - 2] > FREE_MARGIN) begin
+          fail($sformatf("load %0d behind a full slice %0d taken %0d cycles after drain %0d was accepted (limit %0d)",
+                         i, slice, waiter_edges[i] - drain_edges[i - 2], i - 2, FREE_MARGIN));
+          break;
+        end
+      end
+      while (!link_id.exists({1'b0, waiter_sectors[0]})) begin
+        @(posedge core_clk);
+      end
+      check_link_id(1'b0, waiter_sectors[0], slice, first);
+      u_l1.hurry_all();
+      set_l1(12, 100, 1'b0, 0);
+    end
+    wait_idle();
     wait_cycles(FREE_MARGIN);
   endtask
 
@@ -1465,6 +1586,252 @@ module lsq_tb;
       load(slice_sector(slice), random_mask(), group);
       held++;
     end
+    u_l1.hurry_all();
+    wait_idle();
+    wait_cycles(FREE_MARGIN);
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // A load whose mask is disjoint from an undrained store of its sector must
+  // not wait for it. The stores are kept undrained by a fence of their group
+  // that waits for slow misses, in the low entries in the first window and
+  // the high ones in the second, and each gets one load of the complement
+  // mask, which must read the L1 and return while every store still waits.
+  task automatic entries_disjoint_overlap();
+    logic [SECTOR_BITS-1:0] sectors [SLICES][$];
+    logic [MASK_BITS-1:0]   masks [SLICES][$];
+    logic [MASK_BITS-1:0]   mask;
+    logic [GROUP_BITS-1:0]  group;
+    longint unsigned        reads_before;
+    int                     low_stores;
+    int                     stores;
+    int                     probes;
+
+    low_stores = (ENTRIES - 2) / 2;
+    for (int window = 0; window < 2; window++) begin
+      group  = random_group();
+      stores = window == 0 ? low_stores : ENTRIES - 2 - low_stores;
+      probes = SLICES * stores;
+
+      // Entry 0 of every slice misses slowly, and the fence takes entry 1
+      set_l1(EDGE_LIMIT, 100, 1'b0, 0);
+      reads_before = u_l1.read_count;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        load(slice_sector(SLICE_BITS'(slice)), random_mask(), group);
+      end
+      fence(urand(2) == 0, group);
+      wait_reads(reads_before + SLICES - 1);
+
+      if (window == 1) begin
+        for (int i = 0; i < low_stores; i++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            load(slice_sector(SLICE_BITS'(slice)), random_mask(), group + 6'd1);
+          end
+        end
+        wait_reads(reads_before + SLICES * (1 + low_stores) - 1);
+      end
+
+      for (int i = 0; i < stores; i++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          mask = random_mask() & ~(32'h1 << urand(MASK_BITS));
+          if (mask == '0) begin
+            mask = 32'h1 << urand(MASK_BITS);
+          end
+          sectors[slice].push_back(slice_sector(SLICE_BITS'(slice)));
+          masks[slice].push_back(mask);
+          store(sectors[slice][i], mask, group);
+        end
+      end
+
+      // The fillers of the second window leave the low entries to the loads
+      set_l1(4, 100, 1'b0, 0);
+      if (window == 1) begin
+        for (int i = 0; i < low_stores; i++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            u_l1.hurry({SLICE_BITS'(slice), ENTRY_BITS'(2 + i)});
+          end
+        end
+      end
+
+      reads_before = u_l1.read_count;
+      for (int i = 0; i < stores; i++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          load(sectors[slice][i], ~masks[slice][i], group + 6'(2 + slice));
+        end
+      end
+      while (model.load_count - model.returned_loads != SLICES && model.stores.size() == probes) begin
+        @(posedge core_clk);
+      end
+      if (model.stores.size() != probes) begin
+        fail($sformatf("loads with masks disjoint from undrained stores waited for them: %0d of %0d stores drained first",
+                       probes - model.stores.size(), probes));
+      end
+      if (u_l1.read_count - reads_before != probes) begin
+        fail($sformatf("%0d loads disjoint from undrained stores sent %0d L1 reads", probes,
+                       u_l1.read_count - reads_before));
+      end
+
+      u_l1.hurry_all();
+      wait_idle();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        foreach (sectors[slice][i]) begin
+          check_link_id(1'b1, sectors[slice][i], SLICE_BITS'(slice), 2 + (window == 0 ? 0 : low_stores) + i);
+        end
+        sectors[slice].delete();
+        masks[slice].delete();
+      end
+      wait_cycles(FREE_MARGIN);
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  logic [SECTOR_BITS-1:0] filler_sector [SLICES][ENTRIES];
+  bit                     filler_held [ENTRIES];
+  logic [GROUP_BITS-1:0]  filler_group [ENTRIES];
+
+  // Slow misses of one group per entry number, one in every slice, in
+  // ascending entries so that each takes the lowest free one. An entry to
+  // be kept free below one to be filled is filled too and opened again.
+  task automatic fill_entries(int below, bit keep_free [ENTRIES]);
+    int top_fill;
+
+    top_fill = -1;
+    for (int entry = 0; entry < below; entry++) begin
+      if (!filler_held[entry] && !keep_free[entry]) begin
+        top_fill = entry;
+      end
+    end
+
+    for (int entry = 0; entry <= top_fill; entry++) begin
+      if (!filler_held[entry]) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          filler_sector[slice][entry] = slice_sector(SLICE_BITS'(slice));
+          load(filler_sector[slice][entry], random_mask(), filler_group[entry]);
+        end
+        filler_held[entry] = 1'b1;
+      end
+    end
+
+    // Reads on the link, from the expected entries
+    for (int entry = 0; entry <= top_fill; entry++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        while (!link_id.exists({1'b0, filler_sector[slice][entry]})) begin
+          @(posedge core_clk);
+        end
+        check_link_id(1'b0, filler_sector[slice][entry], SLICE_BITS'(slice), entry);
+      end
+    end
+  endtask
+
+  // The fillers of one entry number return at once and free that entry
+  task automatic open_entry(int entry);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      u_l1.hurry({SLICE_BITS'(slice), ENTRY_BITS'(entry)});
+    end
+    while (model.expected[filler_group[entry]].size() != 0) begin
+      @(posedge core_clk);
+    end
+    filler_held[entry] = 1'b0;
+  endtask
+
+  // One trial puts a store of the probe group in entry first and one of
+  // the complement group in entry second of every slice, then a fence of
+  // each group in entries fence_low and fence_high. Fence slots below the
+  // stores are freed only after the stores have taken their entries.
+  task automatic fence_probe_trial(logic [GROUP_BITS-1:0] group, int first, bit first_is_group, int second,
+                                   int fence_low, int fence_high);
+    logic [SECTOR_BITS-1:0] probe_sector [SLICES][2];
+    logic [GROUP_BITS-1:0]  store_group [2];
+    int                     probe_entry [2];
+    bit                     slots_above;
+    bit                     keep_free [ENTRIES];
+
+    store_group[0] = first_is_group ? group : ~group;
+    store_group[1] = first_is_group ? ~group : group;
+    probe_entry[0] = first;
+    probe_entry[1] = second;
+    slots_above    = fence_low > second;
+
+    // Every entry below the highest one in use is held, except those taken
+    // in this trial
+    foreach (keep_free[entry]) begin
+      keep_free[entry] = entry == first || entry == second || (slots_above && entry == fence_low);
+    end
+    fill_entries(slots_above ? fence_high : second, keep_free);
+    foreach (keep_free[entry]) begin
+      if (keep_free[entry] && filler_held[entry]) begin
+        open_entry(entry);
+      end
+    end
+    if (slots_above && filler_held[fence_high]) begin
+      open_entry(fence_high);
+    end
+    wait_cycles(FREE_MARGIN);
+
+    // Stores kept undrained by the stalled link
+    hold_l1(1'b1);
+    for (int i = 0; i < 2; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        probe_sector[slice][i] = slice_sector(SLICE_BITS'(slice));
+        store(probe_sector[slice][i], random_mask(), store_group[i]);
+      end
+    end
+    if (!slots_above) begin
+      open_entry(fence_low);
+      open_entry(fence_high);
+      wait_cycles(FREE_MARGIN);
+    end
+
+    // Neither fence may be acknowledged while its stores wait
+    fence(1'b0, group);
+    fence(1'b0, ~group);
+    wait_cycles(FENCE_PROBE_HOLD);
+    if (model.expected[group].size() == 0 || model.expected[~group].size() == 0) begin
+      fail($sformatf("fence of group %0d or %0d acknowledged while stores of its group in entries %0d and %0d were undrained",
+                     group, ~group, first, second));
+    end
+    hold_l1(1'b0);
+    while (model.stores.size() != 0 || model.expected[group].size() != 0 || model.expected[~group].size() != 0) begin
+      @(posedge core_clk);
+    end
+    for (int i = 0; i < 2; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        check_link_id(1'b1, probe_sector[slice][i], SLICE_BITS'(slice), probe_entry[i]);
+      end
+    end
+    wait_cycles(FREE_MARGIN);
+  endtask
+
+  // Every entry of every slice holds, in turn, the only store of a fence's
+  // group older than the fence, once for a group and once for its
+  // complement, so that each bit of every entry's group is compared both
+  // ways. The other entries hold slow misses of other groups.
+  task automatic entries_fence_probe();
+    logic [GROUP_BITS-1:0] group;
+    int                    count;
+
+    group = random_group();
+    count = 0;
+    for (int candidate = 0; candidate < GROUPS && count < ENTRIES; candidate++) begin
+      if (GROUP_BITS'(candidate) != group && GROUP_BITS'(candidate) != ~group) begin
+        filler_group[count] = GROUP_BITS'(candidate);
+        count++;
+      end
+    end
+    foreach (filler_held[entry]) begin
+      filler_held[entry] = 1'b0;
+    end
+    set_l1(EDGE_LIMIT, 100, 1'b0, 0);
+
+    // Fences above the stores while there is room, below them at the top
+    for (int entry = 0; entry + 3 < ENTRIES; entry++) begin
+      fence_probe_trial(group, entry, 1'b1, entry + 1, entry + 2, entry + 3);
+    end
+    fence_probe_trial(group, ENTRIES - 3, 1'b1, ENTRIES - 2, 0, 1);
+    fence_probe_trial(group, ENTRIES - 2, 1'b1, ENTRIES - 1, 0, 1);
+    fence_probe_trial(group, 0, 1'b0, ENTRIES - 1, 1, 2);
+
+    u_l1.hurry_all();
     wait_idle();
     wait_cycles(FREE_MARGIN);
     set_l1(12, 100, 1'b0, 0);
@@ -1486,11 +1853,13 @@ module lsq_tb;
     // Full rounds back to back, each stalled 8 cycles longer than the one
     // before, so that an entry freed late is met at varied distances
     for (int hold = 0; hold < 64; hold += 8) begin
-      entries_lowest_free(3'd0, ENTRIES, 0, hold);
+      entries_lowest_free(3'd0, ENTRIES, 0, hold, ENTRIES);
     end
     entries_forward_reuse(3'd0, 6, 16);
     entries_forward_reuse(3'd0, 3, 12);
     entries_byte_overlap();
+    entries_disjoint_overlap();
+    entries_fence_probe();
   endtask
 
   // ==========================================================================
