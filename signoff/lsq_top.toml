@@ -50,3 +50,10 @@ reason = "scan flops are swapped in and stitched after synthesis"
 scheme = "reset"
 from   = ["core_rst_n"]
 reason = "the core reset pin is asynchronous and enters through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+modes  = ["func"]
+reason = "in the functional mode scan_en is held at 0, so no slice reads its scan inputs, and the constraints leave their setup to the shift mode, where they are timed on core_clk"
