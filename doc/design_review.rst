@@ -11,7 +11,7 @@ the reason why it needs no fix, as the following table shows.
 
 Rows R1 to R17 come from the first reading and rows S1 to S5 from a second one. Rows P1 and P2
 record changes to the plan that no finding names. The plan as changed was reviewed again in the
-same way, which gave rows V1 to V8, and the protocol models gave rows M1 and M2. The fixes stand
+same way, which gave rows V1 to V8, and the protocol models gave rows M1 to M3. The fixes stand
 in the specification. The cover names the testbench run, the model run by ``make model``, or
 the layout run that shows the case. The run records in ``runs/`` give the results.
 
@@ -103,7 +103,8 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - serious
      - Two plain channels of at most 12 um flank the spine, each bus is merged or tapped at
        each slice row, and south and north pins use M5 and M7.
-     - first top trial run (global-route overflow and pin placement)
+     - first top trial run (global-route overflow and pin placement); the overflow once the
+       clock tree is built is open (runs top-route-1 to top-route-4)
    * - R11
      - Loads that all miss at an L1 latency of 8N hold an entry for about 8N + 15 cycles, so
        296 entries carry at most 296 / 311 = 95% of a load stream at N = 37, and less with
@@ -281,3 +282,11 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - The rule is byte order. Writes that overlap reach the L1 in acceptance order, and no
        load can tell the order of disjoint writes.
      - message model (byte-order variant passes), random
+   * - M3
+     - A store is compared in the cycle an earlier load's forwarded copy lands. Its new row is
+       registered in that cycle with the load's bit, the column clear comes before the row is
+       written, and the store waits on an entry that has been freed.
+     - serious
+     - A column clear in the compare cycle or in the select cycle also clears that bit of the
+       new row.
+     - pipeline model (the variant without the compare-cycle clear fails)

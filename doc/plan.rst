@@ -199,7 +199,9 @@ the compare result reaches one register bit per entry instead of all N rows. The
 marks the overlapping entries and every fence, and only it waits for the address compare. The
 second holds the conditions on state and group, which are known early in the cycle. Column j is
 cleared when entry j sends its read, lands its forward copy or drains, and one cycle after a
-fence in entry j is released. A load or store is never entered into a new row once it has sent
+fence in entry j is released. A clear of column j in the compare cycle or in the select cycle
+also clears bit j of the new row, because the row is registered before it is written. A load or
+store is never entered into a new row once it has sent
 its request or landed its copy, so freeing an entry needs no clear of its own. The empty flag of
 a row stays low for the two cycles after its allocation. A load that forwards ignores its row.
 
