@@ -362,12 +362,31 @@ if {[info exists column_orientations]} {
     }
 
     # Texture stages where the texture channels cross the spine
-    set texture_net [[$block findBTerm $texture_clock] getNet]
+    # Once the tree is built the flops hang behind its buffers, so the
+    # clock is followed through buffers and inverters.
+    set texture_flops {}
+    set nets [list [[$block findBTerm $texture_clock] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[string match SDF* $master]} {
+                lappend texture_flops $inst
+            }
+        }
+    }
     set stray {}
     set texture_count 0
-    foreach pin [$texture_net getITerms] {
-        set inst [$pin getInst]
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
+    foreach inst $texture_flops {
         incr texture_count
         set box [$inst getBBox]
         set inside [expr {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1}]
