@@ -33,7 +33,8 @@ extracted wires now takes out, on each path within 25 ps of the setup margin, as
 buffers as the path's extracted hold slack, less the hold margin, pays for. The choice is
 made on one timing update, because a net that loses a buffer has no extracted wire until it is
 routed again. A first version took one buffer a path and only on paths that missed in the
-flow's own timing, and it left the sign-off's miss at -6.1 ps.
+flow's own timing, and it left the sign-off's miss at -6.1 ps. The sign-off's slack check
+alone, on a copy of the slice built with the new choice (run slice-slack-2), read setup met.
 
 The following table gives the slice before and after the change.
 
@@ -169,3 +170,37 @@ Paths that touch an SRAM are estimates, because its timing view is typical only,
 power and IR drop, which count the SRAM's power as its view states it. The run was made
 without ``--record``, so ``signoff.csv`` still holds the slice figures of signoff-slice-1. The
 earlier run signoff-slice-2 on final-2 passed every check but slack (-6.1 ps, 13 ends).
+
+7 Bench and mutants
+===================
+
+Run bench-3 aimed the bench at the survivors of the last draw, from the specification. The bench
+now checks that a fence is not acknowledged while an older store of its group, in any entry of
+any slice, has not reached the L1; that an entry freed by a drain goes to a waiting load within
+12 cycles, which is the bench's own bound (the RTL takes 7); that a load whose mask is disjoint
+from held stores reads the L1 while they wait; that group 0's head is reloaded when it is
+popped and appended in one cycle; and that a fence behind a stream of 150 misses of other
+groups is acknowledged. The bench still has 12 runs. The following table gives the mutant
+draws before and after, from runs of the bench, coverage and mutant checks alone.
+
+=====  =======  ===============  ===============
+Level  Draw     Before           After
+=====  =======  ===============  ===============
+slice  all      27 of 30         28 of 30
+slice  control  18 of 20         19 of 20
+top    all      28 of 30         29 of 30
+top    control  18 of 20         19 of 20
+=====  =======  ===============  ===============
+
+Coverage stayed at 100% of lines and branches in the slice and 100% and 99.55% at the top. Five
+survivors remain, and each is argued to change nothing at the ports. A stuck bit of the free
+report pointer only reorders the reports of entries freed together, whose order the interface
+leaves free. Dropping the forward-next state from ``load_pending`` lets a younger store stop
+waiting for a load that already reads its own source store, which stays allocated. A
+``writeback_pending`` held one cycle longer delays one return grant after a write-back, whose
+latency has no bound. A field gate clocked on the falling edge loads an entry that is not yet
+valid, and every reader qualifies it. A next register loaded while its valid bit is clear is
+reloaded before it becomes valid. The survivors of earlier draws in which misses always win
+over drains, or a forward count is wrong by four, do not come up in this draw, and no
+hand-made mutant confirmed that the new runs catch them. The disjoint-mask probe has no bound
+of its own, so its mutant is caught by the bench's watchdog.

@@ -42,6 +42,9 @@ top-route-2     top        global route           -89.5 (cts)      -10.98       
 top-route-3     top        first router pass      -114.5 (cts)     -22.60       +0.02     21,783      660,484 faults, stopped
 final-3         slice      GDS and views          -13.8            -0.06        +10.0     0 DRC       373 hold buffers taken out
 top-route-4     top        GDS, with faults       -111.4 (cts)     -13.32       +0.85     27,332      377,289 router faults
+bench-3         both       RTL bench, mutants     n/a              n/a          n/a       n/a         slice 28/30 19/20, top
+                                                                                                      29/30 19/20
+signoff-slice-3 slice      whole sign-off         +1.8             0            +9.6      0 DRC       SIGNOFF PASS
 ==============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the slice's whole sign-off run, as the sign-off
