@@ -31,6 +31,11 @@ module lsq_tb;
   localparam int FENCE_PROBE_HOLD  = 32;
   localparam int MISS_STREAM_LOADS = 150;
   localparam int GROUP_ZERO_OFFSETS = 24;
+  localparam int RELEASE_DISTANCES = 16;
+  localparam int LANDING_DISTANCES = 8;
+  localparam int RACE_LIMIT        = 200;
+  localparam int LANDING_DRAIN_LIMIT = 48;
+  localparam int FENCE_MISS_LATENCY = 40;
   // Fillers outlast the issue of themselves and of the stores behind them
   localparam int FILLER_LATENCY    = SLICES * ENTRIES + 100;
   localparam int IDLE_TIMEOUT      = 6000;
@@ -1317,6 +1322,179 @@ module lsq_tb;
     set_l1(12, 100, 1'b0, 0);
   endtask
 
+  // Waits at most limit cycles for every access to complete
+  task automatic settle(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((!model.idle() || !u_l1.idle()) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d returns and %0d stores outstanding after %0d cycles", what, model.pending_returns,
+                     model.stores.size(), limit));
+    end
+    wait_idle();
+  endtask
+
+  // Next access accepted distance cycles after the one just taken
+  task automatic wait_distance(int distance);
+    if (distance > 1) begin
+      wait_cycles(distance - 1);
+    end
+  endtask
+
+  // A load or store of group g is compared in the cycle in which a fence of
+  // g is released. The compare still sees the fence, so the release clear
+  // must also reach the row written one cycle later, or the access waits on
+  // a freed entry that the next load of the slice then takes.
+  task automatic directed_release_race();
+    logic [SLICE_BITS-1:0] slice;
+    logic [GROUP_BITS-1:0] group;
+    string                 access;
+
+    set_l1(4, 100, 1'b0, 0);
+    for (int with_store = 0; with_store < 2; with_store++) begin
+      access = "load";
+      if (with_store == 1) begin
+        access = "store";
+      end
+      for (int distance = 1; distance <= RELEASE_DISTANCES; distance++) begin
+        slice = SLICE_BITS'(urand(SLICES));
+        group = random_group();
+        fence(1'b0, group);
+        wait_distance(distance);
+        if (with_store == 1) begin
+          store(slice_sector(slice), random_mask(), group);
+          fence(1'b0, group);
+        end else begin
+          load(slice_sector(slice), random_mask(), group);
+        end
+        load(slice_sector(slice), random_mask(), group);
+        settle(RACE_LIMIT, $sformatf("%s %0d cycles after a released fence of group %0d", access, distance, group));
+      end
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // A missed load holds back an overlapping store while a disjoint store
+  // behind it is free to drain first. Both writes must reach the L1.
+  task automatic directed_disjoint_stores();
+    logic [SECTOR_BITS-1:0] sector;
+    word_t                  expected;
+
+    set_l1(12, 100, 1'b0, 0);
+    for (int hold = 0; hold < 4; hold++) begin
+      sector = fresh_sector();
+      hold_l1(1'b1);
+      load(sector, 32'h1, random_group());
+      store(sector, 32'h1, random_group());
+      store(sector, 32'h2, random_group());
+      wait_cycles(4 * hold);
+      hold_l1(1'b0);
+      settle(RACE_LIMIT, "disjoint stores behind a missed load");
+      expected = model.read_word(sector);
+      if (u_l1.peek(sector) !== expected) begin
+        fail($sformatf("disjoint stores to sector %h: L1 holds %h, the reference holds %h", sector,
+                       u_l1.peek(sector), expected));
+      end
+    end
+  endtask
+
+  // A store is compared in the cycle in which the forward copy of an older
+  // overlapping load lands. The landing clears the load's column in that
+  // cycle, so the store's registered row must drop the load too. Otherwise
+  // the store keeps the bit after the load has returned and freed its entry.
+  task automatic directed_landing_store();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [GROUP_BITS-1:0]  group;
+    longint                 stored;
+
+    set_l1(4, 100, 1'b0, 0);
+    for (int distance = 1; distance <= LANDING_DISTANCES; distance++) begin
+      sector = fresh_sector();
+      group  = random_group();
+      store(sector, 32'h3, random_group());
+      load(sector, 32'h1, random_group());
+      wait_distance(distance);
+      store(sector, 32'h1, group);
+      stored = edge_count - 1;
+
+      while (model.stores.size() != 0 && edge_count - stored < LANDING_DRAIN_LIMIT) begin
+        @(posedge core_clk);
+      end
+      if (model.stores.size() != 0) begin
+        fail($sformatf("store to sector %h accepted %0d cycles after a forwarded load is undrained after %0d cycles",
+                       sector, distance, LANDING_DRAIN_LIMIT));
+      end
+
+      fence(1'b0, group);
+      load(sector, 32'h1, group);
+      settle(RACE_LIMIT, $sformatf("fence and load behind a store %0d cycles after a forwarded load", distance));
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // A load of group g compared right after a fence of g has the fence in the
+  // row written one cycle later. Its empty flag must not be taken from the
+  // row as it stood before that write, or the load is picked to miss while
+  // the fence is open. The fence waits for a slow miss of its group.
+  task automatic directed_fence_load();
+    logic [SLICE_BITS-1:0]  slice;
+    logic [SECTOR_BITS-1:0] sector;
+    logic [GROUP_BITS-1:0]  group;
+    longint                 fenced;
+    longint                 loaded;
+    longint                 ack_edge;
+    longint                 read_edge;
+    int                     gap;
+
+    set_l1(FENCE_MISS_LATENCY, 100, 1'b0, 0);
+    for (int variant = 0; variant < 6; variant++) begin
+      gap    = variant % 3;
+      slice  = SLICE_BITS'(urand(SLICES));
+      group  = random_group();
+      sector = slice_sector(variant < 3 ? slice : slice + 3'd1);
+      load(slice_sector(slice), random_mask(), group);
+      fence(1'b0, group);
+      fenced = edge_count - 1;
+      wait_distance(1 + gap);
+      load(sector, random_mask(), group);
+      loaded = edge_count - 1;
+      if (loaded - fenced != 1 + gap) begin
+        $display("INFO load taken %0d cycles after its fence, %0d intended", loaded - fenced, 1 + gap);
+      end
+
+      // First ACK of the group and first read of the sector on the ports
+      ack_edge  = -1;
+      read_edge = -1;
+      fork
+        for (int cycle = 0; cycle < RACE_LIMIT && ack_edge < 0; cycle++) begin
+          @(posedge core_clk);
+          if (ret_valid && ret_kind == RET_ACK && ret_group == group) begin
+            ack_edge = edge_count;
+          end
+        end
+        for (int cycle = 0; cycle < RACE_LIMIT && read_edge < 0; cycle++) begin
+          @(posedge core_clk);
+          if (l1_req_valid && !l1_req_write && l1_req_addr == sector) begin
+            read_edge = edge_count;
+          end
+        end
+      join
+
+      if (ack_edge < 0 || read_edge < 0) begin
+        fail($sformatf("load %0d cycles behind a fence of group %0d: ACK at edge %0d, L1 read at edge %0d",
+                       1 + gap, group, ack_edge, read_edge));
+      end else if (read_edge < ack_edge) begin
+        fail($sformatf("load %0d cycles behind a fence of group %0d read the L1 at edge %0d, before the ACK at edge %0d",
+                       1 + gap, group, read_edge, ack_edge));
+      end
+      settle(RACE_LIMIT, "load behind a fence");
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
   task automatic run_directed();
     set_return(100, 1'b0);
     set_l1(12, 100, 1'b0, 0);
@@ -1333,6 +1511,11 @@ module lsq_tb;
     directed_fences();
     directed_group_zero();
     directed_miss_stream();
+    $display("INFO release, landing and fence races from edge %0d", edge_count);
+    directed_release_race();
+    directed_disjoint_stores();
+    directed_landing_store();
+    directed_fence_load();
   endtask
 
   // ==========================================================================
