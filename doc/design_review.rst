@@ -274,7 +274,8 @@ the layout run that shows the case. The run records in ``runs/`` give the result
        access waits on a free entry.
      - serious
      - A column clear of an edge wins over the row written at that edge.
-     - pipeline model, directed (load of a group at every delay after its fence)
+     - pipeline model, directed (a load of the fence's group 1 to 16 cycles after it, and a
+       store and fence in its place)
    * - M2
      - Stores with disjoint masks to one sector drain out of acceptance order, against a rule
        that wrote sector order.
@@ -289,4 +290,5 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - serious
      - A column clear in the compare cycle or in the select cycle also clears that bit of the
        new row.
-     - pipeline model (the variant without the compare-cycle clear fails)
+     - pipeline model (the variant without the compare-cycle clear fails), directed (a store
+       accepted 1 to 8 cycles after a forwarding load must drain within 48 cycles)

@@ -3,9 +3,9 @@
 .. Slice timing closure and the top's first routed layout
 .. ==============================================================
 
-===================================================
+======================================================
 Slice timing closure and the top's first routed layout
-===================================================
+======================================================
 
 1 Scope
 =======
@@ -204,3 +204,57 @@ reloaded before it becomes valid. The survivors of earlier draws in which misses
 over drains, or a forward count is wrong by four, do not come up in this draw, and no
 hand-made mutant confirmed that the new runs catch them. The disjoint-mask probe has no bound
 of its own, so its mutant is caught by the bench's watchdog.
+
+8 Top sign-off
+==============
+
+The whole sign-off run signoff-top-1 was made on run top-route-4, with ``--record``. It took
+1 h 47 min with 8 cores and ended SIGNOFF FAIL: 16 checks passed (among them placement, grid,
+size, macros, design, bench, equivalence, RTL, coverage, power, corners, netlist simulation
+in 24 of 24 runs and mutants), and the checks below failed.
+
+=============  ================================================================================
+Check          Failure
+=============  ================================================================================
+structure      ``req_addr[0]`` and ``[1]`` unread; they select nothing, and are now listed
+crossings      96 crossings from ``scan_in`` into the slices' scan inputs in the functional
+               mode; now listed as static, since ``scan_en`` is held at 0 there
+parasitics     one net left open by the router (net38889) of 96,915
+routing        the open net and the router's faults (817 to 1,473 a rule and layer)
+lvs            519 shorts between signal nets
+drc            on 271 of 1,352 windows, spacing on M2 to M7 and V4 to V6 where the faults lie,
+               and V6 spacing in the power grid's M2-to-M7 via arrays
+ir             9.1% on VDD and 10.6% on VSS against 2%, worst in the texture channels'
+               repeater rows and 6.7% in the spine
+electrical     39 ports meet logic with no buffer
+slack          setup -195.2 ps (1,915 ends), output setup -29.0 ps, hold -7.2 ps at SS and
+               -4.0 ps at FF
+clocks, sdc,   not judged: the timing audit did not finish within its 60-minute time-out
+constrained,
+exceptions
+=============  ================================================================================
+
+A run of the structure and crossing checks alone (top-struct) passed with the two new
+configuration entries. The configuration now sets ``patience = 3`` for the timing audit. The
+whole run was not repeated. Every other failure stands in ``signoff/pending``.
+
+The project's own checks were run on signoff-top-1 and signoff-slice-3. Flat timing of the top
+with the eight routed slice netlists and their parasitics read setup -196.5 ps at SS, and hold
+-7.2 ps at SS and -5.5 ps at FF in both modes, the top's own misses; shift-mode setup passed.
+The SLVT share is 0% at both levels. The drop at 1.25 times peak power is 11.8% on VDD and
+13.6% on VSS against 3%. The routed floorplan checks pass at both levels, after the texture
+stage check was made to follow the clock through its tree (it had counted no fab_clk flop on
+the routed top). The constraints set no clock slew limit, so the clock slew check has nothing
+to measure.
+
+9 Bench, counterexamples
+========================
+
+Four directed cases now follow the pipeline model's counterexamples in the bench's directed run:
+a load of a fence's group 1 to 16 cycles after the fence, and a store and fence in its place;
+a load that misses and two stores with disjoint bytes while the L1 is held; a store accepted 1
+to 8 cycles after a forwarding load, which must drain within 48 cycles; and a load 1 to 3
+cycles behind a fence of its group, whose L1 read must not come before the fence's
+acknowledgement. Copies of the RTL with one safeguard removed each failed one of the new
+cases. Coverage and the mutant draws are unchanged (bench-4), and the bench's twelve runs took
+26.0 s together on an idle machine.

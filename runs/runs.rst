@@ -10,43 +10,48 @@ the setup uncertainty. For placement runs it is on placement wires and, after th
 global-route wires, and hold is before any clock tree. For later stages it is the stage's own
 figure, with hold at FF. The DRC count is the router's.
 
-==============  =========  =====================  ===============  ===========  ========  ==========  ============================
-Run             Level      Stage reached          WNS (ps)         TNS (ns)     Hold      Overflow    Area or cells
-==============  =========  =====================  ===============  ===========  ========  ==========  ============================
-slice-trial-1   slice      global route           -276 / -286      -401 / -534  n/a       2,847       first RTL, no repair
-slice-trial-8   slice      global route           -28 / -85        -3.5 / -37   -7.6      4,301       38,496 cells, 59.5% util.
-slice-place-2   slice      global route           -81 / -131       -13 / -88    -7.6      5,223       38,359 cells, 59.2% util.
-top-place-1     top        global route           -512 / -503      -358 / -484  -7.8      39,922      18,116 flops, spine 83.4%
-top-place-2     top        global route           -294 / -358      -325 / -449  -7.7      40,653      55,398 cells, spine 84.2%
-slice-place-3   slice      global route           -67 / -162       -18 / -133   +11.8     3,631       ports buffered at the edge
-top-place-3     top        global route           -334 / -422      -323 / -447  -7.8      33,113      57,475 cells, spine 81.5%
-bench-1         both       RTL bench, 11 runs     n/a              n/a          n/a       n/a         all pass
-mutants-1       both       RTL mutants            n/a              n/a          n/a       n/a         top 27/30, 19/20; slice
-                                                                                                      27/30, 15/20
-equiv-1         both       equivalence            n/a              n/a          n/a       n/a         slice placed and top
-                                                                                                      synthesized netlists pass
-bench-2         both       RTL bench, 11 runs     n/a              n/a          n/a       n/a         37 entries, all pass
-slice-place-4   slice      global route           0 / -19          n/a / -0.03  +11.7     1,424       37 entries, 28,056 cells
-slice-place-9   slice      global route           0 / 0            0 / 0        +12.3     1,037       28,866 cells, 54.4% util.
-top-place-4     top        global route           -128 / -237      -12 / -45    -7.7      3,067       51,835 cells, spine 75.8%
-top-place-5     top        global route           -87 / -141       -7.8 / -32   -7.7      31,044      50,978 cells, spine 77.3%
-slice-route-1   slice      sign-off, old outline  +17.0            0            +11.3     0 DRC       29,090 cells, 44.7% util.
-final-1         slice      GDS and views          -14.3            -0.12        +9.9      0 DRC       34,646 placed, 66.9% util.
-final-1         top        clock tree             -90.6            -17.4        -75.7     45,891      52,921 cells, spine 83.8%
-signoff-slice-1 slice      whole sign-off         -14.0            n/a          passed    0 DRC       see the record
-top-route-1     top        clock tree             -93.7            -12.8        -2.4      1,110       grt overflow 95,831
-gatesim-2       slice      netlist simulation     n/a              n/a          n/a       n/a         24 of 24 pass
-final-2         slice      GDS and views          -13.4            -0.07        +9.6      0 DRC       19 hold buffers taken out
-signoff-slice-2 slice      whole sign-off         -6.1             n/a          +9.4      0 DRC       27 passed, open: slack
-top-route-2     top        global route           -89.5 (cts)      -10.98       -1.7      26,250      3,075 hold cells
-top-route-3     top        first router pass      -114.5 (cts)     -22.60       +0.02     21,783      660,484 faults, stopped
-final-3         slice      GDS and views          -13.8            -0.06        +10.0     0 DRC       373 hold buffers taken out
-top-route-4     top        GDS, with faults       -111.4 (cts)     -13.32       +0.85     27,332      377,289 router faults
-bench-3         both       RTL bench, mutants     n/a              n/a          n/a       n/a         slice 28/30 19/20, top
-                                                                                                      29/30 19/20
-signoff-slice-3 slice      whole sign-off         +1.8             0            +9.6      0 DRC       SIGNOFF PASS
-==============  =========  =====================  ===============  ===========  ========  ==========  ============================
+===============  =========  =====================  ===============  ===========  ========  ==========  ============================
+Run              Level      Stage reached          WNS (ps)         TNS (ns)     Hold      Overflow    Area or cells
+===============  =========  =====================  ===============  ===========  ========  ==========  ============================
+slice-trial-1    slice      global route           -276 / -286      -401 / -534  n/a       2,847       first RTL, no repair
+slice-trial-8    slice      global route           -28 / -85        -3.5 / -37   -7.6      4,301       38,496 cells, 59.5% util.
+slice-place-2    slice      global route           -81 / -131       -13 / -88    -7.6      5,223       38,359 cells, 59.2% util.
+top-place-1      top        global route           -512 / -503      -358 / -484  -7.8      39,922      18,116 flops, spine 83.4%
+top-place-2      top        global route           -294 / -358      -325 / -449  -7.7      40,653      55,398 cells, spine 84.2%
+slice-place-3    slice      global route           -67 / -162       -18 / -133   +11.8     3,631       ports buffered at the edge
+top-place-3      top        global route           -334 / -422      -323 / -447  -7.8      33,113      57,475 cells, spine 81.5%
+bench-1          both       RTL bench, 11 runs     n/a              n/a          n/a       n/a         all pass
+mutants-1        both       RTL mutants            n/a              n/a          n/a       n/a         top 27/30, 19/20; slice
+                                                                                                       27/30, 15/20
+equiv-1          both       equivalence            n/a              n/a          n/a       n/a         slice placed and top
+                                                                                                       synthesized netlists pass
+bench-2          both       RTL bench, 11 runs     n/a              n/a          n/a       n/a         37 entries, all pass
+slice-place-4    slice      global route           0 / -19          n/a / -0.03  +11.7     1,424       37 entries, 28,056 cells
+slice-place-9    slice      global route           0 / 0            0 / 0        +12.3     1,037       28,866 cells, 54.4% util.
+top-place-4      top        global route           -128 / -237      -12 / -45    -7.7      3,067       51,835 cells, spine 75.8%
+top-place-5      top        global route           -87 / -141       -7.8 / -32   -7.7      31,044      50,978 cells, spine 77.3%
+slice-route-1    slice      sign-off, old outline  +17.0            0            +11.3     0 DRC       29,090 cells, 44.7% util.
+final-1          slice      GDS and views          -14.3            -0.12        +9.9      0 DRC       34,646 placed, 66.9% util.
+final-1          top        clock tree             -90.6            -17.4        -75.7     45,891      52,921 cells, spine 83.8%
+signoff-slice-1  slice      whole sign-off         -14.0            n/a          passed    0 DRC       see the record
+top-route-1      top        clock tree             -93.7            -12.8        -2.4      1,110       grt overflow 95,831
+gatesim-2        slice      netlist simulation     n/a              n/a          n/a       n/a         24 of 24 pass
+final-2          slice      GDS and views          -13.4            -0.07        +9.6      0 DRC       19 hold buffers taken out
+signoff-slice-2  slice      whole sign-off         -6.1             n/a          +9.4      0 DRC       27 passed, open: slack
+top-route-2      top        global route           -89.5 (cts)      -10.98       -1.7      26,250      3,075 hold cells
+top-route-3      top        first router pass      -114.5 (cts)     -22.60       +0.02     21,783      660,484 faults, stopped
+final-3          slice      GDS and views          -13.8            -0.06        +10.0     0 DRC       373 hold buffers taken out
+top-route-4      top        GDS, with faults       -111.4 (cts)     -13.32       +0.85     27,332      377,289 router faults
+bench-3          both       RTL bench, mutants     n/a              n/a          n/a       n/a         slice 28/30 19/20, top
+                                                                                                       29/30 19/20
+signoff-slice-3  slice      whole sign-off         +1.8             0            +9.6      0 DRC       SIGNOFF PASS
+signoff-top-1    top        whole sign-off         -195.2           -77.76       -7.2      27,332      SIGNOFF FAIL, see the
+                                                                                                       record
+bench-4          both       RTL bench, mutants     n/a              n/a          n/a       n/a         counterexample cases, 26.0 s
+===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
-``signoff.csv`` holds the main figures of the slice's whole sign-off run, as the sign-off
-command's ``--record`` option writes them. The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2) and
-``2026-12-24-freeze.rst`` (from slice-place-4) and ``2026-12-24-routing.rst`` (from final-2).
+``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-1 and
+signoff-top-1, as the sign-off command's ``--record`` option writes them (signoff-slice-3 ran
+without it). The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2),
+``2026-12-24-freeze.rst`` (slice-place-4 to gatesim-2) and ``2026-12-24-routing.rst`` (from
+final-2).

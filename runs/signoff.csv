@@ -15,3 +15,16 @@ lsq_slice,setup_slack_ns,-0.014043
 lsq_slice,synth_cells,28987
 lsq_slice,timed_endpoints,33938
 lsq_slice,wire_length_um,458543
+lsq_top,bench_accept_pct,100
+lsq_top,bench_fwd_latency_cycles,11
+lsq_top,bench_group_return_pct,90.9
+lsq_top,bench_miss_accept_pct,71.65
+lsq_top,cell_area_um2,13834.5
+lsq_top,core_area_um2,83132.2
+lsq_top,die_area_um2,132973
+lsq_top,hold_slack_ns,-0.00724
+lsq_top,period_ns,0.8333
+lsq_top,power_mw,227.723
+lsq_top,setup_slack_ns,-0.195199
+lsq_top,synth_cells,51211
+lsq_top,wire_length_um,1.94326e+06

@@ -6,6 +6,9 @@
 include = ["signoff/lsq_top.limits.toml", "signoff/lsq_top.power.toml"]
 design  = "design.json"
 
+# The timing audit of the top took over an hour on one core
+patience = 3
+
 [files]
 synth = "build/lsq_top/synth.v"
 def   = "build/lsq_top/final.def"
