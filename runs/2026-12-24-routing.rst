@@ -140,7 +140,10 @@ top-route-4     -69.6 / -191.5      -111.4 / +0.85      27,332       377,289 rou
 In top-route-4 the router left 377,289 faults after three passes (180,834 shorts, 93,834
 end-of-line keep-outs, 42,286 cut spacings, 35,347 end-of-line spacings and 16,309 metal
 spacings), from 533,720 after the first. The layout was filled and merged to a GDS of 144
-cells.
+cells. Its stages up to the route ran under make at commit 06d002d, and its routed-repair,
+finish, GDS and picture steps ran the same stage scripts of commit 4498919 directly, without
+make, while a sign-off run of the slice was reading the slice's files that make would have
+rebuilt.
 
 6 Slice sign-off
 ================
