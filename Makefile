@@ -288,9 +288,9 @@ include tools/sim.mk
 LEVELS       := lsq_slice lsq_top
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-slack model
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-slack ci-route model
 
-ci: ci-function ci-flow ci-equiv ci-early ci-slack
+ci: ci-function ci-flow ci-equiv ci-early ci-slack ci-route
 
 ci-function:
 	$(foreach level,$(LEVELS),\
@@ -299,9 +299,9 @@ ci-function:
 
 # The slice runs to its GDS and views, which fails on a router violation,
 # an unrouted net, an unconstrained endpoint or an unconnected supply pin.
-# The top's global route still overflows in the spine, so CI takes it as
-# far as the clock tree until it first routes. CI_TOP_GOAL is then views.
-CI_TOP_GOAL ?= cts
+# The top runs through detailed routing, where its spine still overflows,
+# so its router violations must stand in the pending list.
+CI_TOP_GOAL ?= route
 
 ci-flow:
 	$(MAKE) slice
@@ -322,6 +322,11 @@ CI_LAST_lsq_top   := $(if $(filter finish gds views,$(CI_TOP_GOAL)),final,$(CI_T
 ci-slack: ci-flow
 	$(foreach level,$(LEVELS),\
 	python3 scripts/check_pending.py $(level) $(BUILD)/$(level)/$(CI_LAST_$(level))_summary.rpt signoff/pending;)
+
+# Router violations and unrouted nets of each level's detailed route
+ci-route: ci-flow
+	$(foreach level,$(LEVELS),\
+	python3 scripts/check_route.py $(level) $(BUILD)/$(level)/route.log signoff/pending;)
 
 # Scan shift and four-state reset simulations of both levels' last
 # netlists, outside CI
