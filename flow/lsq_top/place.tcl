@@ -74,6 +74,20 @@ stitch_scan_chains $core_chains -flops $core_flops -ends south -not_last {u_rese
 stitch_scan_chains $texture_scan_chains -flops $texture_flops -first $core_chains -ends south
 
 # --------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------
+
+# Each port meets a buffer of its own before any logic, which repair then
+# keeps. buffer_ports passes over scan_en, which is under case analysis,
+# so that port gets its buffer by name.
+keep_port_buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+insert_buffer -net [$scan_enable getName] -buffer_cell $port_buffer \
+    -buffer_name scan_en_buffer -net_name scan_en_buffered
+
+# --------------------------------------------------------------
 # Repair and legal placement
 # --------------------------------------------------------------
 

@@ -64,6 +64,7 @@ set bump_map             power/bumps.csv
 # --------------------------------------------------------------
 
 set place_density        0.70
+set port_buffer          BUFx2_ASAP7_75t_L
 set texture_clock        fab_clk
 set texture_scan_chains  1
 
