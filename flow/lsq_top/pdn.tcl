@@ -49,26 +49,50 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # --------------------------------------------------------------
 
-# Rails in the spine rise to sparse M7 straps through stacked vias, so
-# most of the spine's M3, M5 and M7 tracks stay free for the vertical
-# buses. M8 and M9 carry supply only. Under every bump column runs one
-# M9 strap of each net, VDD to the west and VSS to the east of the
-# column's centre, so each bump of the checkerboard lands on its own. The
-# offset is the centre line of the first strap.
+# Rails in the spine rise to narrow M7 straps through stacked vias. Each
+# stack blocks the M4 and M6 tracks that it crosses, so no strap stands
+# near the spine's edges, where the wires of every slice pin cross into
+# the spine. The straps keep 5 um from both edges and stand at most
+# 10.8 um apart, so every rail is within about 5.4 um of a strap of its
+# net. M8 and M9 carry supply only. Under every bump column runs one M9
+# strap of each net, VDD to the west and VSS to the east of the column's
+# centre, so each bump of the checkerboard lands on its own. The offsets
+# are the centre lines of the first straps.
+set m7_width   0.160
+set m7_spacing 0.192
+set m7_edge_gap 5.0
+set m7_pitch_max 10.8
+set spine_x0   [expr {$die_width}]
+set spine_x1   0.0
+foreach row [[ord::get_db_block] getRows] {
+    if {[string match *_west [$row getName]] || [string match *_east [$row getName]]} continue
+    set box [$row getBBox]
+    set spine_x0 [expr {min($spine_x0, [ord::dbu_to_microns [$box xMin]])}]
+    set spine_x1 [expr {max($spine_x1, [ord::dbu_to_microns [$box xMax]])}]
+}
+set m7_pair    [expr {2 * $m7_width + $m7_spacing}]
+set m7_span    [expr {$spine_x1 - $spine_x0 - 2 * $m7_edge_gap - $m7_pair}]
+set m7_straps  [expr {int(ceil($m7_span / $m7_pitch_max)) + 1}]
+set m7_pitch   [expr {floor(1000 * $m7_span / ($m7_straps - 1)) / 1000}]
+set m7_offset  [expr {fmod($spine_x0 + $m7_edge_gap + $m7_width / 2, $m7_pitch)}]
+puts [format "pdn: %d M7 straps of each net every %.3f um, %.1f um inside the spine's edges" \
+          $m7_straps $m7_pitch $m7_edge_gap]
 set m9_offset  [expr {[lindex $bump_columns 0] - $m9_spacing / 2 - $m9_width / 2}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.32 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
     -offset $m9_offset -starts_with POWER
 
 # V8 cuts at the default pitch break the layout rules of the GDS merge.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# V6 cuts at the default pitch stand closer than the rules allow.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -76,13 +100,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Slice grid
 # --------------------------------------------------------------
 
+# The top grid stops this far from each slice. Within the placement halo
+# it leaves room for the stacked vias of the repeater rows' outer rails,
+# which begin just over 1 um above a slice.
+set slice_grid_halo 0.5
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $hard_blocks \
+    -halo [lrepeat 4 $slice_grid_halo]
+
 # Dense M7 straps over each slice land on its M6 supply pins. V6 cuts
 # at the default pitch stand 34 nm apart, closer than the rules allow,
 # and a dense array breaks the deck's spacing table, so the cuts stand
 # 0.34 um apart along M6 and 0.08 um across it.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells $hard_blocks \
-    -halo [lrepeat 4 $macro_halo]
-
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
