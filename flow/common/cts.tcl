@@ -35,9 +35,14 @@ foreach inst [$block getInsts] {
 # of the platform's average, which is nearly three times as resistive.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# A level may name the levels of the tree that get wider spacing.
+set ndr_options {}
+if {[info exists clock_ndr_levels]} {
+    set ndr_options [list -apply_ndr $clock_ndr_levels]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$ndr_options
 
 # --------------------------------------------------------------
 # SRAMs onto the register tree

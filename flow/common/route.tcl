@@ -16,12 +16,6 @@ route_globally -congestion_report_file $build_dir/route_congestion.rpt
 # Detailed route
 # --------------------------------------------------------------
 
-# A level that routes with faults gets three passes of the detailed
-# router, which leave its faults where the overflow lies, instead of
-# passes that cannot close them.
-if {$routing_faults_allowed} {
-    set route_iterations 3
-}
 detailed_route -output_drc $build_dir/route_drc.rpt \
     -droute_end_iter $route_iterations \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \

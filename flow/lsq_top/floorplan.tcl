@@ -26,9 +26,9 @@ read_sdc constraints/${design}_func.sdc
 # coincide, which leaves 11.85 um channels between the rows: the two
 # texture channels above rows 0 and 2 and a plain one above row 1. The
 # four rows span 256.95 um, and the die is 257.85 um tall and 515.70 um
-# wide, 2:1. The spine's rows then start 11.988 um from the west column,
-# are 63.288 um wide, and hold the top's cells at 59.8%. The derivation is
-# in the specification, section 13.
+# wide, 2:1. With 12 um channels beside the spine, its rows would be
+# 63.288 um wide and hold the top's cells at 59.8%. The derivation is in
+# the specification, section 13.
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
@@ -86,9 +86,12 @@ foreach row $texture_channels {
 # Spine rows
 # --------------------------------------------------------------
 
-# Standard cells stand in the spine only. The channels carry wires, so
-# every row is cut back to the spine, within 12 um of both columns.
-set spine_x0 [expr {floor(($slice_width + $channel_width_max) / $site_width) * $site_width}]
+# Standard cells stand in the spine only. Repair adds about a third to
+# its cells, and rows cut back 12 um from both columns were 82% full after
+# placement. The rows therefore reach to within 6 um of each column, and
+# the plain channels left carry the slices' pin wires and the vertical
+# trunks of the buses that every slice receives.
+set spine_x0 [expr {floor(($slice_width + $spine_channel_width) / $site_width) * $site_width}]
 set spine_x1 [expr {$die_width - $spine_x0}]
 set spine_sites [expr {round(($spine_x1 - $spine_x0) / $site_width)}]
 

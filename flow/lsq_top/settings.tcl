@@ -27,8 +27,10 @@ set macro_halo           1.0
 
 # Channels: texture channels above slice rows 0 and 2, plain
 # channels above row 1 and beside the spine, repeater rows in the
-# texture channels
+# texture channels. The channels beside the spine are narrower than the
+# limit, so the spine's rows have room for the cells that repair adds.
 set channel_width_max    12.0
+set spine_channel_width  6.0
 set texture_channels     {0 2}
 set texture_fence_width  30.0
 set repeater_width       21.6
@@ -80,6 +82,10 @@ set clock_buffers          {BUFx12f_ASAP7_75t_L}
 set clock_max_skew         30.0
 set clock_cluster_size     24
 set clock_cluster_diameter 40.0
+# Only the root nets of the tree get double spacing. With the upper half
+# of its levels spaced, the spine's global route overflowed by 11,732
+# tracks, against 7,783.
+set clock_ndr_levels       root_only
 set sram_master            fakeram7_64x256
 set sram_clock_pin         clk
 
@@ -109,10 +115,11 @@ set signal_layer_limit   M7
 set routing_adjustment   {M2 0.25 M3 0.20 M4 0.20 M5 0.10 M6 0.15 M7 0.05}
 set route_iterations     64
 
-# The spine overflows once its clock tree is built (listed as pending).
-# Its routes go on with the overflow and the router's faults are counted
-# rather than stopping the flow, so that the level reaches GDS and its
-# sign-off run lists every fault.
+# The spine's global route keeps some overflow once the clock tree is
+# built, which the detailed router then clears. The stages go on with
+# overflow and router faults rather than stopping, so that the level
+# reaches GDS and its sign-off run lists every fault. CI fails on router
+# faults unless the pending list names them.
 set routing_faults_allowed 1
 
 # --------------------------------------------------------------
