@@ -71,12 +71,29 @@ report_clock_skew -hold >> $build_dir/final_skew.rpt
 report_stage final
 report_design_area
 
-# An endpoint that no constraint reaches fails the level.
+# An endpoint that no constraint reaches fails the level. The check also
+# names input ports that drive nothing, and registers whose data is timed
+# only by a path delay from an unclocked port (the reset's first stage),
+# so each name is looked at again.
 check_setup -verbose -unconstrained_endpoints -no_clock > $build_dir/final_unconstrained.rpt
 set channel [open $build_dir/final_unconstrained.rpt]
-set unconstrained [string trim [read $channel]]
+set lines [split [string trim [read $channel]] \n]
 close $channel
-if {$unconstrained ne ""} {
-    puts $unconstrained
-    error "finish: endpoints without a constraint or a clock"
+set unconstrained {}
+foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name] || [string match {\[*} $name]} continue
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+        continue
+    }
+    lappend unconstrained $name
+}
+if {[llength $unconstrained] > 0} {
+    puts [join $lines \n]
+    error "finish: endpoints without a constraint or a clock: [lrange $unconstrained 0 9]"
 }
