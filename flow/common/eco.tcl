@@ -8,11 +8,21 @@ source flow/common/stage.tcl
 load_stage route
 set block [ord::get_db_block]
 
-# A level that routes with faults gets no repair, which would only route
-# the same overflow again, and its shorts stop the extraction.
+# A level whose route has faults gets no repair, which would only route
+# the same overflow again, and its shorts stop the extraction. A level
+# that may keep global-route overflow but routed clean gets hold repair
+# alone: its setup misses lie beyond what a routed repair wins, and
+# design rule repair on its global routes buffered thousands of nets.
+set hold_only 0
 if {$routing_faults_allowed} {
-    write_db $build_dir/eco.odb
-    exit
+    set channel [open $build_dir/route_drc.rpt]
+    set route_faults [regexp -all {violation type} [read $channel]]
+    close $channel
+    if {$route_faults > 0} {
+        write_db $build_dir/eco.odb
+        exit
+    }
+    set hold_only 1
 }
 
 # --------------------------------------------------------------
@@ -45,8 +55,12 @@ foreach inst [$block getInsts] {
 # such paths up to 15 ps better than the sign-off's.
 set removable {}
 set trimmed_nets {}
-foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max [expr {$setup_margin + 25.0}]] {
+set late_paths {}
+if {!$hold_only} {
+    set late_paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 \
+                        -endpoint_path_count 1 -slack_max [expr {$setup_margin + 25.0}]]
+}
+foreach path_end $late_paths {
     set chain {}
     set shared 0
     foreach pin [[$path_end path] pins] {
@@ -80,10 +94,12 @@ if {[dict size $removable] > 0} {
 puts "eco: took out [dict size $removable] hold buffers on late paths"
 
 apply_routing_adjustment
-global_route
-global_route -start_incremental
-repair_design_with_scan
-repair_timing -setup -setup_margin $setup_margin
+route_globally
+route_globally -start_incremental
+if {!$hold_only} {
+    repair_design_with_scan
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_hold
 detailed_placement
 
@@ -112,7 +128,7 @@ dict for {name net} $changed {
     }
 }
 puts "eco: [dict size $changed] nets routed again"
-global_route -end_incremental
+route_globally -end_incremental
 
 detailed_route -output_drc $build_dir/eco_drc.rpt \
     -droute_end_iter $route_iterations \
