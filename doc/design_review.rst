@@ -11,7 +11,9 @@ the reason why it needs no fix, as the following table shows.
 
 Rows R1 to R17 come from the first reading and rows S1 to S5 from a second one. Rows P1 and P2
 record changes to the plan that no finding names. The plan as changed was reviewed again in the
-same way, which gave rows V1 to V8, and the protocol models gave rows M1 to M3. The fixes stand
+same way, which gave rows V1 to V8, and the protocol models gave rows M1 to M3. Rows L1 and L2
+come from layout runs of the top and change the floorplan and the power plan; they have not
+been reviewed again. The fixes stand
 in the specification. The cover names the testbench run, the model run by ``make model``, or
 the layout run that shows the case. The run records in ``runs/`` give the results.
 
@@ -292,3 +294,21 @@ the layout run that shows the case. The run records in ``runs/`` give the result
        new row.
      - pipeline model (the variant without the compare-cycle clear fails), directed (a store
        accepted 1 to 8 cycles after a forwarding load must drain within 48 cycles)
+   * - L1
+     - The spine's rows, 63.288 um wide between 12 um channels, hold the top's cells at 59.8%,
+       and placement repair adds about a third of buffers on the buses that every slice
+       receives. The rows are 82% full, and the global route overflows by 26,000 tracks or
+       more once the clock tree is built.
+     - serious
+     - The spine's rows reach to within 6 um of the slices (75.276 um wide, 50.3% at the start,
+       69.3% placed) within the same die, and only the clock tree's root nets get double
+       spacing.
+     - layout run top-route-7 (no router violation)
+   * - L2
+     - An M7 strap stands at the spine's west edge. Its stacked vias block M4 and M6 tracks at
+       every rail, where the wires of every west slice pin cross into the spine, and 8,582 of
+       14,538 tracks of horizontal overflow lie in the three strap columns.
+     - serious
+     - The straps over the spine keep 5 um from both edges, are 0.16 um wide and stand at most
+       10.8 um apart.
+     - layout runs spine-1 to spine-18 and top-route-7

@@ -48,10 +48,22 @@ signoff-slice-3  slice      whole sign-off         +1.8             0           
 signoff-top-1    top        whole sign-off         -195.2           -77.76       -7.2      27,332      SIGNOFF FAIL, see the
                                                                                                        record
 bench-4          both       RTL bench, mutants     n/a              n/a          n/a       n/a         counterexample cases, 26.0 s
+top-route-5      top        GDS, with faults       -127.0 (cts)     -20.68       +0.95     26,631      192,460 router faults, new grid
+spine-1 to 18    top        global route           see the record   n/a          n/a       7,783 to    grid, channel, clock spacing
+                                                                                           35,341      and repair trials
+top-route-6      top        GDS, three passes      -114.7 (cts)     -14.42       +1.12     9,601       664 router faults
+top-route-7      top        GDS and views          -251.5           -101.05      -24.5     9,601       0 DRC, 108,970 um2 with
+                                                                                                       slices, spine 69.3%
+signoff-top-2    top        whole sign-off,        -246.0           n/a          -26.0     n/a         stopped in its DRC, no
+                            stopped                                                                    record
+top-route-8      top        GDS and views          -255.4           -103.56      +3.1      9,601       0 DRC, 4,773 routed hold
+                                                                                                       cells
+top-layout-1     top        layout checks          -249.2           n/a          +0.8      n/a         hold met, drop 4.66% and
+                                                                                                       5.68%
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-1 and
 signoff-top-1, as the sign-off command's ``--record`` option writes them (signoff-slice-3 ran
 without it). The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2),
-``2026-12-24-freeze.rst`` (slice-place-4 to gatesim-2) and ``2026-12-24-routing.rst`` (from
-final-2).
+``2026-12-24-freeze.rst`` (slice-place-4 to gatesim-2), ``2026-12-24-routing.rst`` (final-2
+to bench-4) and ``2026-12-25-top-spine.rst`` (from top-route-5).
