@@ -202,5 +202,16 @@ The project's own checks were run on top-layout-1 and signoff-slice-3. Flat timi
 -237.4 ps at SS, the top's own miss, and hold -11.2 ps at SS and -21.9 ps at FF in both modes,
 into ``u_fill.input_data_q`` from the L1 response ports, where the top's own sign-off reads hold
 met; the cause of that difference was not found. The SLVT share is 0% at both levels, and the
-routed floorplan checks pass at both levels. The equivalence of the top's routed netlist of
+routed floorplan checks pass at both levels. A run of the power and drop checks alone
+(top-pi-1, 47.33 mW at TT in the forwarding workload) gave the drop at 1.25 times peak power,
+with the slice's share, as 6.20% on VDD and 7.50% on VSS against 3%. The equivalence of the top's routed netlist of
 top-route-8 with its RTL passes (``make equiv``).
+
+9 CI
+====
+
+CI now takes the top through its detailed route and fails on router violations or unrouted
+nets that the pending list does not name. Dry runs of ``.ci/run`` from clean clones with an
+empty HOME passed at commit 41c0009 in 49 min 5 s and at commit d967970 in 49 min 14 s, each
+beside sign-off runs on the same machine (8 threads), against an aim of 30 minutes. Both
+reported the top's route as 0 router violations and 0 unrouted nets.
