@@ -220,6 +220,32 @@ $(ABSTRACT_DIR)/lsq_slice_SS.lib $(ABSTRACT_DIR)/lsq_slice_TT.lib $(ABSTRACT_DIR
 	@test -f $@
 
 # --------------------------------------------------------------
+# Top abstract
+# --------------------------------------------------------------
+
+# The same views for the routed top, each corner with the slices' view
+# of that corner.
+TOP_DIR := $(BUILD)/lsq_top
+
+$(TOP_DIR)/abstract.sdc: constraints/lsq_top_func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(TOP_DIR)/abstract.sum: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/abstract.sdc \
+                         flow/lsq_top/abstract.tcl flow/lsq_top/settings.tcl flow/common/kit.tcl \
+                         flow/common/blocks.tcl FORCE
+	$(call stamp,$(foreach corner,$(CORNERS),$(call cell_libs,$(corner))))
+
+$(TOP_DIR)/lsq_top.lef: $(TOP_DIR)/abstract.sum
+	$(foreach corner,$(CORNERS),\
+	LEVEL=lsq_top BUILD_DIR=$(TOP_DIR) CORNER=$(corner) CELL_LIBS="$(call cell_libs,$(corner))" \
+	PNR_DONT_USE="$(DONT_USE)" ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc \
+	$(RUN_PNR) flow/lsq_top/abstract.tcl 2>&1 | tee $(TOP_DIR)/abstract_$(corner).log;)
+
+$(TOP_DIR)/lsq_top_SS.lib $(TOP_DIR)/lsq_top_TT.lib $(TOP_DIR)/lsq_top_FF.lib: $(TOP_DIR)/lsq_top.lef
+	@test -f $@
+
+# --------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------
 
@@ -239,8 +265,9 @@ picture:   $(BUILD)/$(LEVEL)/place.png
 abstract:  $(ABSTRACT_DIR)/lsq_slice.lef
 
 # Hand-off views of a level: GDS, netlist, DEF, parasitics and
-# constraints, and for the slice its LEF and a Liberty view per corner
-views: gds $(addprefix $(BUILD)/$(LEVEL)/final.,v def spef sdc) $(if $(filter lsq_slice,$(LEVEL)),abstract)
+# constraints, and its LEF and a Liberty view per corner
+views: gds $(addprefix $(BUILD)/$(LEVEL)/final.,v def spef sdc) \
+       $(if $(filter lsq_slice,$(LEVEL)),abstract,$(TOP_DIR)/lsq_top.lef)
 
 # Floorplan and scan targets on the placed level
 check: $(BUILD)/$(LEVEL)/place.odb
