@@ -212,6 +212,8 @@ top-route-8 with its RTL passes (``make equiv``).
 
 CI now takes the top through its detailed route and fails on router violations or unrouted
 nets that the pending list does not name. Dry runs of ``.ci/run`` from clean clones with an
-empty HOME passed at commit 41c0009 in 49 min 5 s and at commit d967970 in 49 min 14 s, each
-beside sign-off runs on the same machine (8 threads), against an aim of 30 minutes. Both
-reported the top's route as 0 router violations and 0 unrouted nets.
+empty HOME passed at commit 41c0009 in 49 min 5 s, at commit d967970 in 49 min 14 s and at
+commit 2958a44 in 54 min 10 s, each beside sign-off runs on the same machine (8 threads),
+against an aim of 30 minutes. Each reported the top's route as 0 router violations and 0
+unrouted nets. A run of the timing audit alone (clocks, constraints, exceptions) on
+top-route-8, started at the same time, had not ended after two hours and was not judged.
