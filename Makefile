@@ -297,10 +297,74 @@ TOP_DIE    := 515.7 257.85
 BUMP_PITCH := 50
 BUMP_PAD   := 25
 
-.PHONY: bumps
+.PHONY: bumps bump-picture
 bumps:
 	tclsh power/make_bumps.tcl $(TOP_DIE) $(BUMP_PITCH) > power/bumps.csv
 	tclsh power/make_sources.tcl power/bumps.csv $(BUMP_PAD) > signoff/lsq_top.power.toml
+
+# The map that power/make_bumps.tcl generates, drawn over the top's die,
+# its slices and its M9 straps
+BUMP_PICTURE := runs/img/lsq_top_bumps.png
+PYTHON       ?= $(or $(PYTHON_EXE),python3)
+
+bump-picture: $(BUMP_PICTURE)
+
+$(BUMP_PICTURE): power/bumps.csv scripts/bump_picture.py $(BUILD)/lsq_top/pdn.odb $(BUILD)/lsq_slice/lsq_slice.lef
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/bump_picture.py power/bumps.csv $(BUMP_PAD) $(BUILD)/lsq_top/floorplan.def \
+	    $(BUILD)/lsq_top/pdn.def $(BUILD)/lsq_slice/lsq_slice.lef $@
+
+# --------------------------------------------------------------
+# Hand-off
+# --------------------------------------------------------------
+
+# Every view of a level is copied into one folder from the outputs of the
+# stages, which make first brings up to date, so an up-to-date build is
+# only copied and hashed. The kit has one set of extraction rules, so one
+# SPEF serves all three corners. The mode constraints are those of
+# constraints/, and the functional ones are also given as the finish stage
+# wrote them, with the reference pins of the port delays filled in.
+HANDOFF := $(BUILD)/handoff
+
+handoff_files = $(1).gds $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
+                $(1)_func.sdc $(1)_shift.sdc $(1)_func_final.sdc $(1).def $(1).odb $(1)_views.rpt
+
+define level_handoff
+
+$(HANDOFF)/$(1)/$(1).gds:            $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).lef:            $(BUILD)/$(1)/$(1).lef
+$(HANDOFF)/$(1)/$(1).v:              $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).spef:           $(BUILD)/$(1)/final.spef
+$(HANDOFF)/$(1)/$(1).def:            $(BUILD)/$(1)/final.def
+$(HANDOFF)/$(1)/$(1).odb:            $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1)_func.sdc:       constraints/$(1)_func.sdc
+$(HANDOFF)/$(1)/$(1)_shift.sdc:      constraints/$(1)_shift.sdc
+$(HANDOFF)/$(1)/$(1)_func_final.sdc: $(BUILD)/$(1)/final.sdc
+$(foreach corner,$(CORNERS),
+$(HANDOFF)/$(1)/$(1)_$(corner).lib:  $(BUILD)/$(1)/$(1)_$(corner).lib)
+
+$(addprefix $(HANDOFF)/$(1)/,$(filter-out %_views.rpt,$(call handoff_files,$(1)))):
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Pins, clock insertion, budgets, grid and chains as the views give them.
+# The top's chains run on through the slices' own.
+$(HANDOFF)/$(1)/$(1)_views.rpt: $(addprefix $(HANDOFF)/$(1)/,$(filter-out %_views.rpt,$(call handoff_files,$(1)))) \
+                                scripts/view_summary.py $(foreach block,$($(1)_BOXES),$(HANDOFF)/$(block)/$(block)_views.rpt)
+	python3 scripts/view_summary.py $(1) $(HANDOFF)/$(1) \
+	    $(foreach block,$($(1)_BOXES),$(HANDOFF)/$(block)/$(block)_views.rpt) > $$@.new
+	mv $$@.new $$@
+
+$(HANDOFF)/$(1)/manifest.tsv: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) scripts/manifest.py FORCE
+	python3 scripts/manifest.py $(HANDOFF)/$(1) $(call handoff_files,$(1))
+
+endef
+
+$(foreach level,lsq_slice lsq_top,$(eval $(call level_handoff,$(level))))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/lsq_slice/manifest.tsv $(HANDOFF)/lsq_top/manifest.tsv
+
 include tools/equiv.mk
 include tools/sim.mk
 

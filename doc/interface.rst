@@ -289,7 +289,7 @@ The clock, reset and scan ports are listed in the following table.
      - in
      - 1
      - none
-     - west
+     - south
      - texture clock, 1,000 ps, asynchronous to ``core_clk``
    * - ``core_rst_n``
      - in

@@ -618,10 +618,10 @@ needs.
      - Length at every track (um)
      - Length at every second track (um)
    * - South edge of ``lsq_top``
-     - 832
+     - 849
      - M5, M7
-     - 22.8
-     - 45.6
+     - 23.3
+     - 46.5
    * - North edge of ``lsq_top``
      - 602
      - M5, M7
