@@ -92,7 +92,7 @@
       "+test=directed +seed=1",
       "+test=bist +seed=1",
       "+test=bist_fault +sram_fault +seed=1",
-      "+test=reset +seed=1",
+      "+test=reset_traffic,reset_first,reset_short,reset_texture +seed=1",
       "+test=entries +seed=1"
     ]
   },

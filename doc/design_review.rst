@@ -89,7 +89,8 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - serious
      - The texture stages have no reset and the fabric reset is removed, so ``tex_out``
        equals ``tex_in`` two cycles later at all times.
-     - every run checks the two-cycle delay on every beat, reset (through core resets)
+     - every run checks the two-cycle delay on every beat, reset_texture (core resets at
+       every phase of a ``fab_clk`` cycle)
    * - R9
      - An SRAM standing next to the spine in a slice about 54 um tall leaves about 840 tracks
        for some 740 east-west wires beside the slice's pins, and the default halo does not
@@ -236,7 +237,7 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - serious
      - The handshake registers are reset from the synchronizer's output, one cycle ahead of
        the rest of the top.
-     - reset
+     - reset_traffic, reset_first
    * - V4
      - One group's loads all miss. Its head's slice receives a fill in one cycle of nine on
        average, and the head cannot be granted then, which caps the group near 89% of one

@@ -843,8 +843,65 @@ and bypasses stated here, together with the top's return chain. Both check data,
 deadlock at the smallest size at which requests collide, and each states what it leaves out.
 Every counterexample becomes a directed test in the bench.
 
-17 Bench figures and goals
+17 Bench tests and figures
 ==========================
+
+The self-checking testbench drives ``lsq_top`` together with a model of the L1 partner and
+compares every return and every L1 request with a reference model. In every test a monitor
+also checks the handshake rules, the port levels in and after reset (interface specification,
+section 9) and ``tex_out`` against ``tex_in`` at every ``fab_clk`` edge. A bench run takes one
+test or several in turn, so the four reset tests share one run. The tests are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - What it checks
+   * - ``forwarding``
+     - the forwarding workload of the figure ``accept_pct`` below
+   * - ``latency``
+     - uncontended forwarded loads one at a time, for ``fwd_latency_cycles``
+   * - ``miss``
+     - loads that all miss at an L1 latency of 8N, for ``miss_accept_pct``
+   * - ``group``
+     - loads of one group alone, for ``group_return_pct``
+   * - ``random``
+     - five phases of random accesses of every kind with random return and L1 stalls,
+       configuration accesses and one BIST run, one phase heavy in fences
+   * - ``directed``
+     - dependent accesses to one sector in every order, fence, drain and landing races, and
+       the counterexamples of the protocol models (section 16)
+   * - ``bist``, ``bist_fault``
+     - BIST runs between random traffic and their status, without and with the SRAM model's
+       fault
+   * - ``entries``
+     - the lowest free entry, the last entry of a slice, byte overlap and entry reuse
+   * - ``reset_traffic``
+     - ``core_rst_n`` alone held for 6 to 35 cycles in mid-traffic, in a BIST run and with the
+       L1 stalled, while ``fab_clk`` and the texture bus run on. The ports stay low while the
+       reset is held, nothing accepted before it is returned or sent to the L1 afterwards,
+       CTRL and BIST read zero, every entry is free, and the traffic that follows completes
+       exactly once.
+   * - ``reset_first``
+     - an access offered from the rise of ``core_rst_n`` after resets of 4 to 9 cycles, for
+       every opcode, after an undrained store or a waiting load to the same sector, and once
+       offered while the reset is still held. It must be the first access taken, at most 6
+       cycles after the rise, and complete as the model expects.
+   * - ``reset_short``
+     - ``core_rst_n`` low for exactly 4 cycles at a random phase, after random traffic of
+       every kind has stopped at a random cycle, once in a BIST run, followed by the checks of
+       ``reset_traffic``
+   * - ``reset_texture``
+     - resets of exactly 4 cycles whose fall steps through the eight eighths of a ``fab_clk``
+       cycle from its rising edge, so that the fall and the rise meet every cycle of a texture
+       transfer at every phase. ``tex_out`` keeps its two-edge delay and changes only at a
+       rising edge of ``fab_clk``, and an access offered at each rise completes.
+
+The check that every entry is free after a reset runs with the L1 stalled. Loads that miss
+must then take entry 0 of every slice and then every entry of one slice in order, each without
+waiting.
 
 The testbench prints the figures in the following table. The sign-off command reads the first
 two as ``bench_accept_pct`` and ``bench_max_fwd_latency_cycles``.

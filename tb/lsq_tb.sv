@@ -41,6 +41,15 @@ module lsq_tb;
   localparam int IDLE_TIMEOUT      = 6000;
   localparam int PROGRESS_TIMEOUT  = 6000;
   localparam int EDGE_LIMIT        = 400000;
+  localparam int RESET_MIN_CYCLES  = 4;
+  localparam int READY_LIMIT       = 6;
+  localparam int TRAFFIC_ROUNDS    = 4;
+  localparam int FIRST_CASES       = 11;
+  localparam int FIRST_SETTLE      = 600;
+  localparam int SHORT_ROUNDS      = 4;
+  localparam int TEXTURE_STEPS     = 8;
+  localparam int QUIET_CYCLES      = 16;
+  localparam int PROBE_PATIENCE    = 16;
   localparam real INPUT_HOLD_NS    = 0.05;
 
   // ==========================================================================
@@ -179,6 +188,9 @@ module lsq_tb;
   logic [TEX_BITS-1:0] tex_older    = '0;
   logic [TEX_BITS-1:0] tex_newer    = '0;
   longint unsigned tex_beats        = 0;
+  realtime         fab_rise_time    = 0.0;
+  realtime         tex_change_times [$];
+  realtime         core_rise_time   = 0.0;
 
   // L1 ids and acceptance edges seen on the link, by direction and sector
   logic [ID_BITS-1:0] link_id [logic [SECTOR_BITS:0]];
@@ -200,6 +212,7 @@ module lsq_tb;
   int unsigned     barrier_weight   = 20;
   bit              traffic_stop     = 1'b0;
   bit              traffic_done     = 1'b0;
+  bit              offer_abort      = 1'b0;
 
   // ==========================================================================
   // Helpers
@@ -295,6 +308,9 @@ module lsq_tb;
     forever begin
       #(core_period_ns / 2.0);
       core_clk = ~core_clk;
+      if (core_clk) begin
+        core_rise_time = $realtime;
+      end
     end
   endtask
 
@@ -326,6 +342,25 @@ module lsq_tb;
     tex_older = tex_newer;
     tex_newer = tex_in;
     fab_edge_count++;
+    fab_rise_time = $realtime;
+  end
+
+  // tex_out moves only at a rising edge of fab_clk, whatever core_rst_n does.
+  // Changes are judged at the next falling edge, after the rise time of
+  // their own cycle has been recorded.
+  always @(tex_out) begin
+    tex_change_times.push_back($realtime);
+  end
+
+  always @(negedge fab_clk) begin
+    foreach (tex_change_times[i]) begin
+      if (fab_edge_count >= 2 && tex_change_times[i] != fab_rise_time) begin
+        fail($sformatf("tex_out changed at %0t, off the fab_clk rising edge at %0t", tex_change_times[i],
+                       fab_rise_time));
+        break;
+      end
+    end
+    tex_change_times.delete();
   end
 
   // ==========================================================================
@@ -349,6 +384,9 @@ module lsq_tb;
     if (req_ready !== 1'b0 || ret_valid !== 1'b0 || l1_req_valid !== 1'b0 || l1_rsp_ready !== 1'b0) begin
       fail($sformatf("%s: req_ready %b ret_valid %b l1_req_valid %b l1_rsp_ready %b, all must be low in reset",
                      when, req_ready, ret_valid, l1_req_valid, l1_rsp_ready));
+    end
+    if (scan_out !== '0) begin
+      fail($sformatf("%s: scan_out %h, must be low", when, scan_out));
     end
   endfunction
 
@@ -508,13 +546,18 @@ module lsq_tb;
     req_tag   = random_tag();
   endfunction
 
-  // Offers one access until it is taken, or for at most patience cycles
+  // Offers one access until it is taken, for at most patience cycles, or
+  // until the driver is stopped
   task automatic offer(input logic [2:0] op, input logic [ADDR_BITS-1:0] addr, input logic [MASK_BITS-1:0] mask,
                        input word_t data, input logic [GROUP_BITS-1:0] group, input logic [TAG_BITS-1:0] tag,
                        input int patience, output bit taken);
     int waited;
     if ($realtime != request_free_time) begin
       @(negedge core_clk);
+    end
+    taken = 1'b0;
+    if (offer_abort) begin
+      return;
     end
     req_valid = 1'b1;
     req_op    = op;
@@ -524,10 +567,12 @@ module lsq_tb;
     req_group = group;
     req_tag   = tag;
     waited    = 0;
-    taken     = 1'b0;
     forever begin
       @(posedge core_clk);
       waited++;
+      if (offer_abort) begin
+        break;
+      end
       if (req_ready) begin
         taken = 1'b1;
         break;
@@ -2080,49 +2125,353 @@ module lsq_tb;
   endtask
 
   // ==========================================================================
-  // Run: reset in mid-traffic
+  // Runs: reset
   // ==========================================================================
-  task automatic pulse_reset(int cycles);
-    @(negedge core_clk);
+  function automatic real random_phase();
+    return 0.1 + 0.8 * real'(urand(1001)) / 1000.0;
+  endfunction
+
+  // core_rst_n falls at the given fraction of a core_clk cycle and rises at
+  // the same fraction after the given number of rising edges, so it is low
+  // for exactly that many cycles
+  task automatic reset_pin(int cycles, real phase);
+    @(posedge core_clk);
+    #(phase * core_period_ns);
     core_rst_n = 1'b0;
-    repeat (cycles) @(negedge core_clk);
+    repeat (cycles) @(posedge core_clk);
+    #(phase * core_period_ns);
     core_rst_n = 1'b1;
   endtask
 
-  task automatic run_reset();
+  // A reset edge placed within 20 ps of a core_clk rising edge is moved
+  // past it, so that the bench and the design count the same edges
+  task automatic clear_of_core_edge();
+    realtime since;
+    since = $realtime - core_rise_time;
+    if (since < 0.02 || core_period_ns - since < 0.02) begin
+      #0.04;
+    end
+  endtask
+
+  task automatic default_traffic();
+    idle_pct       = 0;
+    withdraw_pct   = 0;
+    allow_cfg      = 1'b0;
+    fence_weight   = 45;
+    barrier_weight = 20;
+  endtask
+
+  task automatic start_traffic();
+    traffic_stop = 1'b0;
+    traffic_done = 1'b0;
+    fork
+      background_traffic();
+    join_none
+  endtask
+
+  // The access on the port is withdrawn at the next falling edge
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    offer_abort  = 1'b1;
+    @(negedge core_clk);
+    req_valid = 1'b0;
+    wait (traffic_done);
+    offer_abort = 1'b0;
+  endtask
+
+  // Nothing accepted before a reset may reach the return or L1 port
+  task automatic expect_quiet(int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (ret_valid || l1_req_valid) begin
+        fail($sformatf("ret_valid %b l1_req_valid %b %0d cycles after reset, with nothing offered since",
+                       ret_valid, l1_req_valid, edge_count - rise_edge));
+        break;
+      end
+    end
+  endtask
+
+  // After a reset every entry is free. With the L1 stalled, loads that miss
+  // take entry 0 of every slice and then the entries of one slice in order,
+  // and each is taken without waiting. Earlier accesses must have completed,
+  // because a CFG access closes the port until its return is taken.
+  task automatic probe_free_entries(logic [SLICE_BITS-1:0] full_slice);
+    logic [SECTOR_BITS-1:0] sectors [$];
+    logic [SLICE_BITS-1:0]  slices [$];
+    int                     entries [$];
+    bit                     taken;
+
+    wait_idle();
+    hold_l1(1'b1);
+    for (int i = 0; i < SLICES + ENTRIES - 1; i++) begin
+      slices.push_back(i < SLICES ? SLICE_BITS'(i) : full_slice);
+      entries.push_back(i < SLICES ? 0 : i - SLICES + 1);
+      sectors.push_back(slice_sector(slices[i]));
+      offer(OP_LOAD, sector_addr(sectors[i]), random_mask(), random_word(), random_group(), random_tag(),
+            PROBE_PATIENCE, taken);
+      if (!taken) begin
+        fail($sformatf("load for slice %0d entry %0d not taken within %0d cycles after reset", slices[i],
+                       entries[i], PROBE_PATIENCE));
+        void'(sectors.pop_back());
+        break;
+      end
+    end
+    hold_l1(1'b0);
+    wait_idle();
+    foreach (sectors[i]) begin
+      check_link_id(1'b0, sectors[i], slices[i], entries[i]);
+    end
+    wait_cycles(FREE_MARGIN);
+  endtask
+
+  // Offers an access from this moment on, which must be the first taken
+  // after the rise of core_rst_n and be taken within the ready limit
+  task automatic offer_first(logic [2:0] op, logic [ADDR_BITS-1:0] addr, logic [MASK_BITS-1:0] mask, word_t data,
+                             logic [GROUP_BITS-1:0] group);
+    bit     taken;
+    longint distance;
+
+    request_free_time = $realtime;
+    offer(op, addr, mask, data, group, random_tag(), 0, taken);
+    distance = edge_count - 1 - rise_edge;
+    if (accepts_since_rise != 1 || distance > READY_LIMIT) begin
+      fail($sformatf("access offered from the rise of core_rst_n taken %0d cycles after it, as access %0d",
+                     distance, accepts_since_rise));
+    end
+    $display("INFO op %0d offered at the rise taken %0d cycles after it", op, distance);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset in mid-traffic
+  // --------------------------------------------------------------------------
+
+  // Odd rounds stop the driver at the fall and probe the empty queue at once.
+  // Even rounds keep offering through the reset. Round 2 lands the reset in
+  // a BIST run, round 3 on a stalled L1.
+  task automatic run_reset_traffic();
     set_return(100, 1'b0);
-    set_l1(40, 100, 1'b0, 0);
-    cfg_write(CFG_CTRL, 32'h1);
-    cfg_write(CFG_BIST, 32'h1);
-    cfg_read(CFG_BIST);
-    cfg_read(CFG_CTRL);
-
-    for (int round = 0; round < 3; round++) begin
-      set_return(round == 1 ? 100 : 70, round == 2);
-      set_l1(20 + urand(60), 80, 1'b0, 20);
+    default_traffic();
+    for (int round = 0; round < TRAFFIC_ROUNDS; round++) begin
+      set_return(round == 1 ? 40 : (round == 2 ? 70 : 100), round == 1);
+      set_l1(10 + urand(80), round == 3 ? 100 : 70 + urand(31), round == 1, urand(30));
       make_pools(3 + urand(6), 1 + urand(6));
-      idle_pct     = 0;
-      withdraw_pct = 0;
-      allow_cfg    = 1'b0;
-      traffic_stop = 1'b0;
-      fork
-        background_traffic();
-      join_none
-      wait_cycles(150 + urand(450));
-
-      // The access on the port at the rise is offered in the first cycle after reset
-      pulse_reset(round == 2 ? 7 : 4);
-      wait_cycles(200 + urand(200));
-      traffic_stop = 1'b1;
-      wait (traffic_done);
-      wait_idle();
-
-      cfg_read(CFG_CTRL);
-      cfg_read(CFG_BIST);
       cfg_write(CFG_CTRL, 32'h1);
+      if (round == 2) begin
+        cfg_write(CFG_BIST, 32'h1);
+      end
+
+      start_traffic();
+      wait_cycles(50 + urand(100));
+      if (round == 3) begin
+        hold_l1(1'b1);
+        wait_cycles(20 + urand(40));
+      end
+
+      fork
+        reset_pin(6 + urand(30), random_phase());
+        begin
+          wait (!core_rst_n);
+          u_l1.hold_ready = 1'b0;
+          if (round % 2 == 1) begin
+            stop_traffic();
+          end
+        end
+      join
+
+      if (round % 2 == 1) begin
+        expect_quiet(QUIET_CYCLES);
+        cfg_read(CFG_CTRL);
+        cfg_read(CFG_BIST);
+        probe_free_entries(SLICE_BITS'(urand(SLICES)));
+      end else begin
+        wait_cycles(50 + urand(50));
+        stop_traffic();
+        wait_idle();
+      end
+
+      start_traffic();
+      wait_cycles(60 + urand(60));
+      stop_traffic();
+      wait_idle();
     end
     set_l1(12, 100, 1'b0, 0);
     set_return(100, 1'b0);
+    cfg_write(CFG_CTRL, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Access in the first cycle after reset
+  // --------------------------------------------------------------------------
+
+  // Each case follows a short burst of traffic and a reset of a few cycles.
+  // Cases 4 and 5 leave CTRL set or a BIST run going, case 8 an undrained
+  // store and case 9 a waiting load, all of which the reset must clear.
+  // Case 10 offers its access while the reset is still held.
+  task automatic run_reset_first();
+    int                     lengths [FIRST_CASES] = '{4, 5, 4, 6, 4, 7, 4, 5, 4, 4, 9};
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+    logic [GROUP_BITS-1:0]  group;
+    bit                     taken;
+
+    set_return(100, 1'b0);
+    default_traffic();
+    for (int kind = 0; kind < FIRST_CASES; kind++) begin
+      set_l1(8 + urand(40), 100, 1'b0, 0);
+      make_pools(4, 4);
+      start_traffic();
+      wait_cycles(30 + urand(60));
+      stop_traffic();
+
+      sector = fresh_sector();
+      mask   = random_mask();
+      group  = random_group();
+      case (kind)
+        4:       cfg_write(CFG_CTRL, 32'h1);
+        5:       cfg_write(CFG_BIST, 32'h1);
+        8: begin
+          hold_l1(1'b1);
+          store(sector, mask, group);
+        end
+        9: begin
+          hold_l1(1'b1);
+          load(sector, mask, group);
+        end
+        default: ;
+      endcase
+
+      fork
+        reset_pin(lengths[kind], random_phase());
+        begin
+          wait (!core_rst_n);
+          u_l1.hold_ready = 1'b0;
+          if (kind == 10) begin
+            wait (reset_low_edges >= 6);
+            @(negedge core_clk);
+            request_free_time = $realtime;
+            offer(OP_LOAD, sector_addr(sector), mask, random_word(), group, random_tag(), 0, taken);
+            if (accepts_since_rise != 1 || edge_count - 1 - rise_edge > READY_LIMIT) begin
+              fail($sformatf("load offered in reset taken %0d cycles after the rise, as access %0d",
+                             edge_count - 1 - rise_edge, accepts_since_rise));
+            end
+          end
+        end
+      join
+
+      case (kind)
+        0:  offer_first(OP_LOAD, sector_addr(sector), mask, random_word(), group);
+        1: begin
+          offer_first(OP_STORE, sector_addr(sector), mask, random_word(), group);
+          load(sector, subset_mask(mask), random_group());
+        end
+        2: begin
+          offer_first(OP_FENCE, sector_addr(fresh_sector()), mask, random_word(), group);
+          load(sector, mask, group);
+        end
+        3:  offer_first(OP_BARRIER, sector_addr(fresh_sector()), mask, random_word(), group);
+        4:  offer_first(OP_CFG_READ, cfg_addr(CFG_CTRL), mask, random_word(), group);
+        5:  offer_first(OP_CFG_READ, cfg_addr(CFG_BIST), mask, random_word(), group);
+        6: begin
+          offer_first(OP_CFG_WRITE, cfg_addr(CFG_CTRL), mask, {224'(xorshift(stimulus_state)), 32'h1}, group);
+          cfg_read(CFG_CTRL);
+          cfg_write(CFG_CTRL, 32'h0);
+        end
+        7:  offer_first(3'd6 + 3'(urand(2)), sector_addr(sector), mask, random_word(), group);
+        8:  offer_first(OP_LOAD, sector_addr(sector), subset_mask(mask), random_word(), random_group());
+        9:  offer_first(OP_STORE, sector_addr(sector), mask, random_word(), random_group());
+        default: ;
+      endcase
+      settle(FIRST_SETTLE, $sformatf("first access after reset, case %0d", kind));
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shortest reset from a random state
+  // --------------------------------------------------------------------------
+
+  // Random traffic stops at a random cycle, with whatever is in flight, and
+  // core_rst_n is then held for the shortest length
+  task automatic run_reset_short();
+    int bist_round;
+
+    bist_round = urand(SHORT_ROUNDS);
+    for (int round = 0; round < SHORT_ROUNDS; round++) begin
+      case (urand(4))
+        0:       set_return(100, 1'b0);
+        1:       set_return(75, 1'b0);
+        2:       set_return(50, 1'b1);
+        default: set_return(30, 1'b0);
+      endcase
+      case (urand(4))
+        0:       set_l1(2 + urand(120), 100, 1'b0, 0);
+        1:       set_l1(2 + urand(120), 70, 1'b0, 30);
+        2:       set_l1(2 + urand(120), 50, 1'b1, 60);
+        default: set_l1(2 + urand(40), 35, 1'b0, 10);
+      endcase
+      make_pools(2 + urand(7), urand(3) == 0 ? GROUPS : 1 + urand(4));
+      idle_pct       = urand(2) == 0 ? 0 : urand(30);
+      withdraw_pct   = urand(2) == 0 ? 0 : 10;
+      allow_cfg      = 1'b1;
+      fence_weight   = 45;
+      barrier_weight = 20;
+      if (round == bist_round) begin
+        cfg_write(CFG_BIST, 32'h1);
+      end
+
+      start_traffic();
+      wait_cycles(urand(round == bist_round ? 600 : 300));
+      stop_traffic();
+      reset_pin(RESET_MIN_CYCLES, random_phase());
+
+      expect_quiet(QUIET_CYCLES);
+      cfg_read(CFG_CTRL);
+      cfg_read(CFG_BIST);
+      probe_free_entries(SLICE_BITS'(urand(SLICES)));
+
+      start_traffic();
+      wait_cycles(60 + urand(60));
+      stop_traffic();
+      wait_idle();
+    end
+    default_traffic();
+    set_l1(12, 100, 1'b0, 0);
+    set_return(100, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset across texture transfers
+  // --------------------------------------------------------------------------
+
+  // Every fab_clk cycle is a cycle of three transfers at once (on tex_in, in
+  // the first stage, on tex_out), so each step places the fall in another
+  // eighth of the fab_clk cycle, from its rising edge on. The reset lasts
+  // the shortest length, which puts the rise a third of a fab_clk cycle
+  // further on, in another eighth.
+  task automatic run_reset_texture();
+    set_return(100, 1'b0);
+    set_l1(12, 100, 1'b0, 0);
+    default_traffic();
+    make_pools(4, 4);
+    for (int step = 0; step < TEXTURE_STEPS; step++) begin
+      start_traffic();
+      wait_cycles(30 + urand(60));
+
+      @(posedge fab_clk);
+      #(fab_period_ns * step / TEXTURE_STEPS);
+      clear_of_core_edge();
+      core_rst_n = 1'b0;
+      fork
+        begin
+          #(RESET_MIN_CYCLES * core_period_ns);
+          core_rst_n = 1'b1;
+        end
+        stop_traffic();
+      join
+
+      offer_first(OP_LOAD, sector_addr(pool_sector()), random_mask(), random_word(), pool_group());
+      settle(FIRST_SETTLE, $sformatf("texture step %0d", step));
+    end
   endtask
 
   // ==========================================================================
@@ -2168,7 +2517,29 @@ module lsq_tb;
   // ==========================================================================
   // Main sequence
   // ==========================================================================
+  task automatic run_test(string name);
+    $display("INFO test %s from edge %0d", name, edge_count);
+    case (name)
+      "forwarding":    run_forwarding();
+      "latency":       run_latency();
+      "miss":          run_miss();
+      "group":         run_group();
+      "random":        run_random();
+      "directed":      run_directed();
+      "bist":          run_bist();
+      "bist_fault":    run_bist_fault();
+      "reset_traffic": run_reset_traffic();
+      "reset_first":   run_reset_first();
+      "reset_short":   run_reset_short();
+      "reset_texture": run_reset_texture();
+      "entries":       run_entries();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    int name_start;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -2197,19 +2568,14 @@ module lsq_tb;
     core_rst_n = 1'b1;
     wait_cycles(8);
 
-    case (test_name)
-      "forwarding": run_forwarding();
-      "latency":    run_latency();
-      "miss":       run_miss();
-      "group":      run_group();
-      "random":     run_random();
-      "directed":   run_directed();
-      "bist":       run_bist();
-      "bist_fault": run_bist_fault();
-      "reset":      run_reset();
-      "entries":    run_entries();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A list of tests joined by commas runs in order
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
 
     finish_run();
   end
