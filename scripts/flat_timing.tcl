@@ -3,11 +3,12 @@
 # Setup and hold across the top and its slices
 # ==============================================================
 
-set top    lsq_top
-set block  lsq_slice
-set mode   $::env(FLAT_MODE)
-set corner $::env(FLAT_CORNER)
-set digits 1
+set top         lsq_top
+set block       lsq_slice
+set block_clock clk
+set mode        $::env(FLAT_MODE)
+set corner      $::env(FLAT_CORNER)
+set digits      1
 
 # --------------------------------------------------------------
 # Views and netlists
@@ -55,8 +56,40 @@ proc read_parasitics {} {
 # the parasitics are read once more after it.
 read_parasitics
 set ::clock_tree_built 1
+
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where each slice is a macro. The
+# slices' registers outnumber the top's four to one and are clocked
+# earlier, so with them the reference moved 24 ps earlier at FF and 44 ps
+# at SS, and the L1 response ports missed hold. The clock is therefore
+# stopped at each slice's clock input while the SDC picks its reference
+# registers.
+set slice_clock_loads {}
+foreach slice $slices {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/$block_clock]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads] == 0} {
+        error "flat_timing: nothing inside $slice is clocked from its pin $block_clock"
+    }
+    lappend slice_clock_loads {*}$loads
+}
+set_disable_timing $slice_clock_loads
 read_sdc constraints/${top}_$mode.sdc
 set_propagated_clock [all_clocks]
+set top_registers 0
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    if {$owner in $slices} {
+        error "flat_timing: the clock still reaches [get_full_name $pin] while the SDC is read"
+    }
+    incr top_registers
+}
+unset_disable_timing $slice_clock_loads
+puts [format "flat_timing: port budgets from the mean clock arrival at the top's %d registers" $top_registers]
 read_parasitics
 
 # Nets without wires (ties and unloaded outputs) have no parasitics. A

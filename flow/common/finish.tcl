@@ -62,6 +62,13 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read. Read on the tree without wires, it picked a register
+# 24 ps early at the slice, and the final report read its outputs 14 ps
+# worse than the sign-off, so the SDC is read again with the wires.
+read_sdc constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+
 # --------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------
