@@ -379,9 +379,17 @@ include tools/sim.mk
 LEVELS       := lsq_slice lsq_top
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-slack ci-route model
+.PHONY: ci ci-all ci-function ci-flow ci-equiv ci-early ci-slack ci-route model
 
-ci: ci-function ci-flow ci-equiv ci-early ci-slack ci-route
+# The function checks run beside the flow, and the checks of the routed
+# levels beside each other, two jobs at a time. Each job pins its own
+# thread count, so results do not depend on what runs beside it.
+CI_JOBS ?= 2
+
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-all
+
+ci-all: ci-function ci-flow ci-equiv ci-early ci-slack ci-route
 
 ci-function:
 	$(foreach level,$(LEVELS),\
