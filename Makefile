@@ -452,7 +452,7 @@ SIGNOFF_NETLIST  = $(call SIGNOFF_OUT,$(1))/layout/final.v
 SIGNOFF_SPEF     = $(call SIGNOFF_OUT,$(1))/parasitics/$(2).spef
 ROUTED_DB        = $(BUILD)/$(1)/final.odb
 
-.PHONY: signoff own-checks flat-timing slvt-share ir-margin check-routed clock-slew
+.PHONY: signoff own-checks flat-timing slvt-share ir-margin check-routed check-ports clock-slew
 
 signoff:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(foreach level,$(LEVELS),$(call SIGNOFF_OUT,$(level))) $(CHECK_OUT)
@@ -467,7 +467,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed or is listed as pending"
 
-own-checks: flat-timing slvt-share ir-margin check-routed clock-slew
+own-checks: flat-timing slvt-share ir-margin check-routed check-ports clock-slew
 
 # Flat timing of the top with every slice netlist and its parasitics, one
 # mode and corner in each session
@@ -508,6 +508,14 @@ check-routed:
 	LEVEL=$(level) CHECK_STAGE=routed CHECK_DESIGN=$(call ROUTED_DB,$(level)) CELL_LIBS="$(call cell_libs,SS)" \
 	PNR_DONT_USE="$(DONT_USE)" $(RUN_PNR) scripts/check_floorplan.tcl || status=1;) \
 	exit $$status
+
+# Distance from each port of the top to its first register, on the
+# routed database unless PORTS_DB names another
+PORTS_DB ?= $(call ROUTED_DB,lsq_top)
+
+check-ports:
+	LEVEL=lsq_top CHECK_DESIGN=$(PORTS_DB) CELL_LIBS="$(call cell_libs,SS)" \
+	PNR_DONT_USE="$(DONT_USE)" $(RUN_PNR) scripts/check_ports.tcl
 
 # The sign-off command judges clock slew against Liberty and the SDC. A
 # clock-path limit in the SDC would need a measurement of its own at every

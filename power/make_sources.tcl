@@ -8,20 +8,24 @@
 lassign $argv bump_map pad
 source flow/lsq_top/settings.tcl
 
-# Each bump lands on the M9 strap of its own net beside its column, VDD
-# to the west and VSS to the east, and feeds that strap along the whole
-# pad, so the points run across the pad at every micron of its length.
-set strap_offset [expr {$m9_spacing / 2.0 + $m9_width / 2.0}]
+# Each bump lands on the M9 straps of its own net beside its column, VDD
+# to the west and VSS to the east of the column's centre, and feeds every
+# one of them that its pad covers along the whole pad, so the points run
+# across the pad at every micron of its length.
 set points {VDD {} VSS {}}
 set channel [open $bump_map]
 foreach line [split [read $channel] \n] {
     if {![regexp {^bump_} $line]} continue
     lassign [split $line ,] name net x y
-    set strap_x [expr {$net eq "VDD" ? $x - $strap_offset : $x + $strap_offset}]
-    set steps [expr {int(floor($pad))}]
-    for {set step 0} {$step <= $steps} {incr step} {
-        set point_y [expr {$y - $pad / 2.0 + $step * $pad / $steps}]
-        dict lappend points $net [format {["%s", %.3f, %.3f]} $supply_pin_layer $strap_x $point_y]
+    for {set strap 0} {$strap < $m9_straps} {incr strap} {
+        set strap_offset [expr {$m9_spacing / 2.0 + $m9_width / 2.0 + $strap * $m9_strap_step}]
+        if {$strap_offset + $m9_width / 2.0 > $pad / 2.0} break
+        set strap_x [expr {$net eq "VDD" ? $x - $strap_offset : $x + $strap_offset}]
+        set steps [expr {int(floor($pad))}]
+        for {set step 0} {$step <= $steps} {incr step} {
+            set point_y [expr {$y - $pad / 2.0 + $step * $pad / $steps}]
+            dict lappend points $net [format {["%s", %.3f, %.3f]} $supply_pin_layer $strap_x $point_y]
+        }
     }
 }
 close $channel

@@ -97,8 +97,8 @@ set spine_sites [expr {round(($spine_x1 - $spine_x0) / $site_width)}]
 
 # The texture wires run half the die width between their pins and the
 # spine, too far for one driver, so each texture channel also gets a
-# short block of rows over the middle of each column for repeaters. It
-# is one M7 strap pitch wide, so the top grid reaches its rails.
+# short block of rows over the middle of each column for repeaters. The
+# power grid gives the block straps of its own.
 set repeater_sites [expr {round($repeater_width / $site_width)}]
 set repeater_x {}
 foreach centre [list [expr {$slice_width / 2}] [expr {$die_width - $slice_width / 2}]] {

@@ -66,6 +66,12 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # --------------------------------------------------------------
+# Port registers and row copies
+# --------------------------------------------------------------
+
+source flow/lsq_top/registers.tcl
+
+# --------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------
 

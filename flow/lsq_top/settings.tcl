@@ -29,22 +29,31 @@ set macro_halo           1.0
 # channels above row 1 and beside the spine, repeater rows in the
 # texture channels. The channels beside the spine are narrower than the
 # limit, so the spine's rows have room for the cells that repair adds.
+# The texture fences are wide enough to spread the fab_clk leaf buffers
+# that line their edges, which would otherwise make the spine's hottest
+# rails.
 set channel_width_max    12.0
 set spine_channel_width  6.0
 set texture_channels     {0 2}
-set texture_fence_width  30.0
+set texture_fence_width  54.0
 set repeater_width       21.6
 
-# Pins by port name and edge, on the layers of their edge
+# Pins by port name and edge, on the layers of their edge. The groups
+# of an edge in the spine follow each other from west to east, each
+# with a share of the span for its count of pins, in name order.
 set pin_sides {
-    {req_* ret_*}                            bottom spine
+    {req_*}                                  bottom spine
     {core_clk fab_clk core_rst_n scan_*}     bottom spine
-    {l1_req_* l1_rsp_*}                      top    spine
+    {ret_*}                                  bottom spine
+    {l1_req_*}                               top    spine
+    {l1_rsp_*}                               top    spine
     {tex_in*}                                left   texture
     {tex_out*}                               right  texture
 }
 set edge_layers          {bottom {M5 M7} top {M5 M7} left {M4 M6} right {M4 M6}}
 set pin_spacing_tracks   1
+# Spine pins take their places in runs of this many, in group and name order, for bus order
+set pin_run              16
 
 # Taps
 set tap_cell             TAPCELL_ASAP7_75t_L
@@ -56,10 +65,24 @@ set tap_distance         25.0
 
 set strap_layers         {M1 M2 M7 M8 M9}
 set supply_pin_layer     M9
-set m9_width             1.6
-set m9_spacing           1.6
 set supply_layer_limit   M9
 set bump_map             power/bumps.csv
+
+# M7 straps over the spine and the repeater rows, by longest rail run
+set m7_width             0.160
+set m7_spacing           0.192
+set spine_rail_run       10.8
+set spine_strap_gap      5.0
+set repeater_rail_run    5.4
+set repeater_strap_gap   2.7
+
+# M8 and M9, supply only
+set m8_width             1.6
+set m8_pitch             5.4
+set m9_width             1.6
+set m9_spacing           1.6
+set m9_straps            3
+set m9_strap_step        4.0
 
 # --------------------------------------------------------------
 # Placement
@@ -69,6 +92,21 @@ set place_density        0.70
 set port_buffer          BUFx2_ASAP7_75t_L
 set texture_clock        fab_clk
 set texture_scan_chains  1
+
+# Port registers, derived in the specification, section 13.1
+# Cells that end a port's path, and cells that it passes through
+set register_cells       {SDF* DFF* ICG*}
+set repeater_cells       {BUF* INV* HB*}
+# Farthest a group's first registers stand from their pins (um), set by the L1 ready inputs
+set port_distance        {req_* 40.0 ret_* 40.0 l1_req_* 40.0 l1_rsp_* 40.0 tex_* 290.0}
+# Registers farther after global placement are moved, half the limit to leave room for legalization
+set port_pull_distance   20.0
+# Share of a slot that a moved register fills, leaving room for port buffers and hold cells
+set port_register_fill   0.5
+
+# Copies of a register for each row of slices, or for each slice, stand beside those slices' pins
+set row_copy_pattern     {*gen_row\[%d\]*}
+set slice_copy_pattern   {*gen_slice\[%d\]*}
 
 # --------------------------------------------------------------
 # Clock trees and repair
@@ -90,7 +128,10 @@ set sram_master            fakeram7_64x256
 set sram_clock_pin         clk
 
 set setup_margin         0.0
-set hold_margin          5.0
+# The slices' fast views read their outputs' clock-to-output about 5 ps
+# slower than the sign-off's extraction, and flat timing reads hold 4 to
+# 6 ps worse than the level alone, so the top repairs hold to 10 ps.
+set hold_margin          10.0
 
 # The ports' inputs may change as soon as the clock reaches the mean
 # register (minimum input delay 0), while the port registers read the
