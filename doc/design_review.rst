@@ -13,7 +13,12 @@ Rows R1 to R17 come from the first reading and rows S1 to S5 from a second one. 
 record changes to the plan that no finding names. The plan as changed was reviewed again in the
 same way, which gave rows V1 to V8, and the protocol models gave rows M1 to M3. Rows L1 and L2
 come from layout runs of the top and change the floorplan and the power plan; they have not
-been reviewed again. The fixes stand
+been reviewed again. Rows N1 to N16 come from a review, by a reviewer given only the
+requirements and the changed sections, of a candidate change to the top: a copy of the last
+register of every bus into the slices in each slice row, and a refill lookup with one table
+read a path. The candidate overflowed the top's global route and was not taken into the design
+(run record of the top's closure runs), so its rows name the bench cases that were run on the
+candidate's RTL, which is not in the repository. The fixes stand
 in the specification. The cover names the testbench run, the model run by ``make model``, or
 the layout run that shows the case. The run records in ``runs/`` give the results.
 
@@ -313,3 +318,110 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - The straps over the spine keep 5 um from both edges, are 0.16 um wide and stand at most
        10.8 um apart.
      - layout runs spine-1 to spine-18 and top-route-7
+   * - N1
+     - An item is appended behind the next item in the cycle that the group's head is
+       popped, and the pop moves an empty successor into the refill register, so the item is
+       lost.
+     - serious
+     - Not in the design. The candidate loads the successor of next from the append in that
+       cycle.
+     - bench case review_append_pop with a per-group reference window checked every cycle,
+       passed on the candidate
+   * - N2
+     - An item is appended in the cycle that the refill places the group's tail, and never
+       reaches the successor of next.
+     - serious
+     - Not in the design. The candidate takes the appended item as the successor when the
+       placed item is the tail.
+     - bench case review_refill_append, passed on the candidate
+   * - N3
+     - A reused entry number carries a stale successor into a window when it is placed as
+       next.
+     - serious
+     - Not in the design. The candidate compares the placed item with the tail before it
+       follows the table.
+     - bench case review_entry_reuse, passed on the candidate
+   * - N4
+     - The head flag of a noticed forward misses a head change in the notice cycle, so the
+       second of two forwarded loads of one group misses the 12-cycle latency.
+     - serious
+     - No fix needed in the candidate, whose notice reads this cycle's promotion.
+     - bench case review_forward_pair (returns at E12 and E13), passed on the candidate
+   * - N5
+     - The arbiter tree's pick and the round-robin pop may name different groups.
+     - serious
+     - The candidate's tree sees the pointer-masked requests, and an RTL assertion compares
+       the two.
+     - bench case review_pick_pointer, passed on the candidate
+   * - N6
+     - The row copies of the slice reset are scan flops, so shift toggles the slices'
+       resets.
+     - serious
+     - No fix needed. Every slice reset is synchronous and every clock gate opens on
+       scan_en, and the single spine register that the copies replace is already such a scan
+       flop.
+     - scan shift simulation of the current netlist (make netlist-sims)
+   * - N7
+     - No reset value is stated for the copies and their twins in the top, so a slice and
+       the top may disagree on a handshake after reset.
+     - serious
+     - In the candidate every copy resets as its twin does.
+     - bench case review_first_miss with copy and twin comparisons every cycle, passed on
+       the candidate
+   * - N8
+     - At the longest L1 latency an entry is held longer than the latency, which bounds all-
+       miss throughput below one access per cycle.
+     - serious
+     - Not from the change. The bound is stated in the specification, section 10.3, and the
+       miss row stays open.
+     - bench run miss (miss_accept_pct)
+   * - N9
+     - The grant copies load from the arbiter's pick, so the row wire lies on the arbiter
+       path.
+     - minor
+     - Seen in the candidate's timing: its grant register inputs were its worst class at
+       global route.
+     - layout runs of the candidate (run record)
+   * - N10
+     - The text both says that copies load under the register's enable and that row copies
+       load only when their row is addressed.
+     - minor
+     - The candidate loads a row's copies when either of its slices is addressed, and the
+       per-slice valid copies every cycle.
+     - bench case review_row_dispatch, passed on the candidate
+   * - N11
+     - Slices leave reset one cycle after the top, and the ports' behaviour in that cycle is
+       not stated.
+     - minor
+     - The interface specification, section 9, gives the ports' levels during and after reset,
+       and the bench checks them at every reset.
+     - bench tests reset_traffic and reset_first
+   * - N12
+     - No minimum input delay is given for the slice inputs.
+     - minor
+     - Every slice input has a minimum input delay of 0 from the mean clock arrival in the
+       slice's constraints, and flat timing checks hold across the boundary.
+     - make flat-timing
+   * - N13
+     - One L1 request a cycle needs three waiting slices, and two-slice address streams cap
+       the link at two thirds.
+     - minor
+     - Not from the change. The link rate is a property of the hash and the miss path.
+     - bench run miss
+   * - N14
+     - Nothing verifiable states where the copies stand.
+     - note
+     - The layout's placement rule puts each copy within its slices' span and prints the
+       count (place.log).
+     - layout runs of the candidate
+   * - N15
+     - Grant and release share one register in the candidate, which is right only if they
+       never meet in a cycle.
+     - note
+     - The candidate asserts it.
+     - bench case review_fence_grant, passed on the candidate
+   * - N16
+     - It is not stated which fill register blocks a return SRAM read.
+     - note
+     - The RTL asserts that a fill write and an SRAM grant to one slice never share a cycle.
+     - RTL assertion in lsq_top.sv, every bench run
