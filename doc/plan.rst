@@ -955,10 +955,10 @@ straps of its net L apart drops i (r L^2 / 8 + R L) at its middle, and a row end
 beyond its last strap drops i (r e^2 / 2 + R (e + L / 2)).
 
 Of the top's 14 mV (2.0% of 0.7 V), the grid from the bumps to M7 takes up to 4.5 mV at the
-worst points, so a rail may drop 9.5 mV. The following table gives the line currents, taken
-from the sign-off power of the forwarding workload as the highest current in any 10.8 um of one
-rail, and the longest run that they allow. Taking the highest current along the whole run makes
-the bound pessimistic where the load is uneven.
+worst points (estimate), so a rail may drop 9.5 mV. The following table gives the line
+currents, taken from the sign-off power of the forwarding workload as the highest current in
+any 10.8 um of one rail, and the longest run that they allow. Taking the highest current along
+the whole run makes the bound pessimistic where the load is uneven.
 
 .. list-table::
    :header-rows: 1
@@ -994,11 +994,10 @@ below what its rails need.
 The rails just outside each texture fence carry the leaf buffers of the ``fab_clk`` tree, which
 stand in a line along the fence because they join no fence. The fences are 54 um wide, which
 spreads those buffers along a longer edge. Their rails still exceed the bound, which is checked
-there by the drop analysis of the layout, since a shorter run across the whole spine would block
-the M3 and M5 tracks of its buses. The repeater rows, the
-densest rows of the top, get straps of their own on a shorter run, with both ends within 2.8 um
-of a strap of each net. The plain and texture channels hold no rows outside these blocks and
-carry no M7 straps.
+there by the drop analysis of the layout, since a shorter run across the whole spine would
+block the M3 and M5 tracks of its buses. The repeater rows, the densest rows of the top, get
+straps of their own on a shorter run, with both ends within 2.8 um of a strap of each net. The
+plain and texture channels hold no rows outside these blocks and carry no M7 straps.
 
 15 Test
 =======

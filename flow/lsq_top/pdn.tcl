@@ -70,10 +70,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer -starts_
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M7 straps, one of each net at most a rail run apart. A row ends no
-# further than half a run from its last strap of each net, except at the
-# spine's edges, where every wire from a slice pin crosses into the spine
-# and stacked vias would block its M4 and M6 tracks.
+# M7 straps, one of each net at most a rail run apart, with the outer
+# straps a set gap inside the rows' ends. At the spine's edges the gap is
+# about half a run, because every wire from a slice pin crosses into the
+# spine there and stacked vias would block its M4 and M6 tracks.
 proc add_rail_straps {x0 x1 edge_gap run} {
     global m7_width m7_spacing
     set pair   [expr {2 * $m7_width + $m7_spacing}]
