@@ -6,8 +6,11 @@
 include = ["signoff/lsq_top.limits.toml", "signoff/lsq_top.power.toml"]
 design  = "design.json"
 
-# The timing audit of the top took over an hour on one core
-patience = 3
+# The timing audit searches from each of the 1,268 input ports alone, once
+# before and once after the path exceptions. Each search visits every
+# endpoint of the top and takes 3 to 4 s at SS, so the audit needs close
+# to three hours on one core, and more beside other runs.
+patience = 5
 
 [files]
 synth = "build/lsq_top/synth.v"
