@@ -385,9 +385,9 @@ module lsq_tb;
       fail($sformatf("%s: req_ready %b ret_valid %b l1_req_valid %b l1_rsp_ready %b, all must be low in reset",
                      when, req_ready, ret_valid, l1_req_valid, l1_rsp_ready));
     end
-    if (scan_out !== '0) begin
-      fail($sformatf("%s: scan_out %h, must be low", when, scan_out));
-    end
+    // scan_out is not checked: it is tied low only until the chains are
+    // stitched, and on a stitched netlist it carries the last flop of each
+    // chain, which reset does not clear.
   endfunction
 
   always @(posedge core_clk) begin
