@@ -509,6 +509,14 @@ check-routed:
 	PNR_DONT_USE="$(DONT_USE)" $(RUN_PNR) scripts/check_floorplan.tcl || status=1;) \
 	exit $$status
 
+# Pictures of the top's static drop from its sign-off run
+
+.PHONY: drop-maps
+drop-maps:
+	$(foreach net,VDD VSS,\
+	python3 scripts/drop_map.py $(call SIGNOFF_OUT,lsq_top)/ir/$(net).voltage.csv $(net) 0.7 $(TOP_DIE) \
+	    runs/img/lsq_top_drop_$(net).png;)
+
 # Distance from each port of the top to its first register, on the
 # routed database unless PORTS_DB names another
 PORTS_DB ?= $(call ROUTED_DB,lsq_top)
