@@ -60,10 +60,26 @@ top-route-8      top        GDS and views          -255.4           -103.56     
                                                                                                        cells
 top-layout-1     top        layout checks          -249.2           n/a          +0.8      n/a         hold met, drop 4.66% and
                                                                                                        5.68%
+top-new-1        top        global route,          -111.2 (cts)     -29.19       +1.3      81,865      candidate RTL with row copies,
+                            stopped                                                                    not taken
+top-route-9      top        GDS and views          -178.4           -155.06      +1.6      7,563       0 DRC, 4,080 routed hold
+                                                                                                       cells, port registers, grid
+top-layout-2     top        layout checks          -164.5           -118.3       +1.5      n/a         hold met, drop 2.196% and
+                                                                                                       1.83%, 21 passed
+flat-2           both       flat timing            -155.8           n/a          +1.5      n/a         hold met in both modes
+final-4          slice      final report only      -4.1             -0.01        +10.0     0 DRC       SDC read again with wires,
+                                                                                                       layout unchanged
+ci-8             both       CI dry run             -205.6 (route)   n/a          -14.7     7,563       passed in 54 min 43 s at
+                                                                                                       91fd145, beside other runs
+signoff-slice-4  slice      whole sign-off         +1.8             0            +9.6      0 DRC       gatesim failed on a bench
+                                                                                                       check, fixed
+signoff-slice-5  slice      whole sign-off         +1.8             0            +9.6      0 DRC       SIGNOFF PASS, recorded
+top-drc-4        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-9
+top-levels-2     top        levels check           n/a              n/a          n/a       n/a         passes on signoff-slice-5
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
-``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-1 and
-signoff-top-1, as the sign-off command's ``--record`` option writes them (signoff-slice-3 ran
-without it). The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2),
+``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-5 and
+signoff-top-1, as the sign-off command's ``--record`` option writes them. The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2),
 ``2026-12-24-freeze.rst`` (slice-place-4 to gatesim-2), ``2026-12-24-routing.rst`` (final-2
-to bench-4) and ``2026-12-25-top-spine.rst`` (from top-route-5).
+to bench-4), ``2026-12-25-top-spine.rst`` (top-route-5 to top-layout-1) and
+``2026-12-25-top-closure.rst`` (from top-new-1).
