@@ -277,7 +277,7 @@ the slice likewise gives 99.40 pF of wire capacitance at SS, TT and FF
 (``build/signoff/lsq_slice/report.json``). The SRAM macro has only a typical timing view, so
 every path through it is an estimate at SS and FF.
 
-The mode constraints read the sign-off's helper ``/opt/signoff/sdc.tcl`` to place the port
+The mode constraints read the sign-off's procedures in ``/opt/signoff/sdc.tcl`` to place the port
 delays at the mean clock arrival. A tool without it can time the functional mode with
 ``LEVEL_func_final.sdc``.
 
