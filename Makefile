@@ -59,6 +59,7 @@ WRAPPERS    := rtl/lsq_clock_gate.sv rtl/lsq_sram_64x256.sv rtl/lsq_sync.sv
 SLICE_RTL   := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/lsq_slice*.sv))
 TOP_RTL     := $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/lsq_slice*.sv rtl/lsq_top*.sv))
 COMMON_TCL  := flow/common/kit.tcl flow/common/scan.tcl flow/common/blocks.tcl flow/common/stage.tcl \
+               flow/common/fences.tcl \
                $(PNR_HOOKS)
 
 lsq_slice_RTL       := $(SLICE_RTL)
@@ -123,6 +124,7 @@ $(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/floorplan.odb $($(1)_VIEWS) flow/$(1)/pdn.t
 	$$(call stamp,$(call cell_libs,SS) $(DONT_USE))
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb $($(1)_VIEWS) flow/$(1)/place.tcl flow/$(1)/settings.tcl \
+                         $(wildcard flow/$(1)/registers.tcl) \
                          $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
 	$$(call stamp,$(call cell_libs,SS) $(DONT_USE))
 

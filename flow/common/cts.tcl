@@ -109,6 +109,7 @@ dict for {name net_name} $sram_clocks {
               [ord::dbu_to_microns $nearest_distance]]
 }
 global_connect
+join_fence_cells
 detailed_placement
 
 # --------------------------------------------------------------
@@ -133,6 +134,7 @@ report_stage cts_tree
 repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+join_fence_cells
 detailed_placement
 check_placement -verbose
 global_connect

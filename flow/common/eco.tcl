@@ -101,6 +101,7 @@ if {!$hold_only} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold
+join_fence_cells
 detailed_placement
 
 set changed {}

@@ -35,6 +35,7 @@ if {!$routing_faults_allowed} {
     # Cells that repair added or resized are legalized, and only their
     # nets are routed again.
     global_route -start_incremental
+    join_fence_cells
     detailed_placement
     route_globally -end_incremental -congestion_report_file $build_dir/grt_congestion_repaired.rpt
 }

@@ -9,6 +9,7 @@ source flow/$design_level/settings.tcl
 if {[info exists hard_blocks]} {
     source flow/common/blocks.tcl
 }
+source flow/common/fences.tcl
 set build_dir $::env(BUILD_DIR)
 
 # --------------------------------------------------------------

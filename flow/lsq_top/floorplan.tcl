@@ -7,6 +7,7 @@ source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/lsq_top/settings.tcl
 source flow/common/blocks.tcl
+source flow/common/fences.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_verilog $build_dir/synth.v
@@ -184,6 +185,9 @@ foreach span $texture_spans flops $texture_flops index {0 1} {
         $blockage setSoft
     }
 }
+
+# The logic between the fenced stages joins their fences.
+join_fence_cells internal
 
 # --------------------------------------------------------------
 # Results

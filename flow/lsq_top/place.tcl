@@ -7,6 +7,7 @@ source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/lsq_top/settings.tcl
 source flow/common/blocks.tcl
+source flow/common/fences.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/pdn.odb
@@ -101,6 +102,7 @@ insert_buffer -net [$scan_enable getName] -buffer_cell $port_buffer \
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+join_fence_cells
 detailed_placement
 improve_placement
 check_placement -verbose
