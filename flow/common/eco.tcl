@@ -26,6 +26,49 @@ if {$routing_faults_allowed} {
 }
 
 # --------------------------------------------------------------
+# Design rules on extracted wires
+# --------------------------------------------------------------
+
+# A level that gets hold repair alone still has every net that breaks a
+# slew or capacitance limit on its extracted wires repaired, with every
+# other net held untouched, so that no other net changes. On the top, a
+# scan enable net that the tree stage had judged on placement wires was
+# routed 228 um long and broke the slew limit at nine flops (0.45 ns
+# against 0.32). The scan enable is freed meanwhile, as in
+# repair_design_with_scan, since the functional constraints hold it at 0.
+proc repair_violating_nets {} {
+    global build_dir
+    unset_case_analysis [get_ports scan_en]
+    set report $build_dir/eco_limits.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set nets {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {[llength $pin] != 1} {
+            error "eco: the limit report names $name, which is no pin or port"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    close $channel
+    puts "eco: [dict size $nets] nets break a slew or capacitance limit on extracted wires"
+    if {[dict size $nets] > 0} {
+        set_dont_touch [get_nets *]
+        unset_dont_touch [dict values $nets]
+        repair_design
+        unset_dont_touch [get_nets *]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# --------------------------------------------------------------
 # Extracted timing
 # --------------------------------------------------------------
 
@@ -101,6 +144,9 @@ if {!$hold_only} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold
+if {$hold_only} {
+    repair_violating_nets
+}
 join_fence_cells
 detailed_placement
 
