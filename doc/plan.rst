@@ -991,13 +991,21 @@ beyond the last strap, half a run. The pads of the stacked vias also block the M
 under each strap, which carry the spine's vertical buses, so the spine's run is not shortened
 below what its rails need.
 
-The rails just outside each texture fence carry the leaf buffers of the ``fab_clk`` tree, which
-stand in a line along the fence because they join no fence. The fences are 54 um wide, which
-spreads those buffers along a longer edge. Their rails still exceed the bound, which is checked
-there by the drop analysis of the layout, since a shorter run across the whole spine would
-block the M3 and M5 tracks of its buses. The repeater rows, the densest rows of the top, get
-straps of their own on a shorter run, with both ends within 2.8 um of a strap of each net. The
-plain and texture channels hold no rows outside these blocks and carry no M7 straps.
+A fence takes only the texture registers, so the cells that serve them alone (the inverter
+between the two stages of each bit, the repair and hold buffers on their inputs and the leaf
+buffers of the ``fab_clk`` tree) were legalized onto the rows just outside it, 78% to 92% full,
+and those rails had the top's worst drop. The fences are 54 um wide. The floorplan puts into
+each fence the logic whose inputs and loads are all its registers, and before each later
+legalization a cell that only serves or is only fed by a fence's members joins it when it
+stands within 3 um of the fence. In the layout that make builds (top-route-10), the rows just
+outside the fences are 50% to 72% full, partly with buffers of the spine's vertical buses,
+which cross the texture band and serve no member. The rows along the south edge hold the input
+ports' buffers and hold delay cells three rows deep across the spine, and their VSS rails now
+have the level's worst drop. Runs longer than the table allows are checked there by the drop
+analysis of the layout, since a shorter run across the whole spine would block the M3 and M5
+tracks of its buses. The repeater rows, the densest rows of the top, get straps of their own on
+a shorter run, with both ends within 2.8 um of a strap of each net. The plain and texture
+channels hold no rows outside these blocks and carry no M7 straps.
 
 15 Test
 =======
