@@ -13,8 +13,8 @@ to the east edge. Ports, handshakes and semantics are given in the interface spe
 and the floorplan and clocking in the specification, sections 11 and 13.
 
 The block is not signed off. The slice passes its whole sign-off run. The top is routed without
-router violations, but it misses setup by about 250 ps at SS and its static drop is over its
-share (section 7). Every open item stands in ``signoff/pending``, and the README gives the
+router violations and its static drop is within its share (section 7), but it misses setup by
+about 150 ps at SS. Every open item stands in ``signoff/pending``, and the README gives the
 status. The views of this release are those of section 10, and every figure in these notes is
 read from a file that the build writes, which is named beside it under the default build
 folder ``build/``.
@@ -87,8 +87,8 @@ slew, and ``LEVEL_views.rpt`` also lists them at 0 and 40 ps.
 ==============  ============  ========  ========  ========  ========  ========  ========
 Level           Pin           SS min    SS max    TT min    TT max    FF min    FF max
 ==============  ============  ========  ========  ========  ========  ========  ========
-``lsq_top``     ``core_clk``  347.8     472.9     266.1     368.3     219.1     307.5
-``lsq_top``     ``fab_clk``   173.7     195.3     134.3     152.6     111.3     127.5
+``lsq_top``     ``core_clk``  329.7     435.9     252.2     337.9     207.3     282.4
+``lsq_top``     ``fab_clk``   180.2     213.2     142.6     170.4     120.3     145.6
 ``lsq_slice``   ``clk``       162.3     217.7     123.3     172.2     99.9      146.0
 ==============  ============  ========  ========  ========  ========  ========  ========
 
@@ -177,7 +177,7 @@ level's abstract and routed DEF (``LEVEL_views.rpt``). Widths are in um.
 =============  ===================================  =========================================
 Level          Supply pins (each of VDD and VSS)    Grid
 =============  ===================================  =========================================
-``lsq_top``    M9 (10 shapes), M8 (48 shapes)       rails on M1 and M2 (0.018), M7 straps of
+``lsq_top``    M9 (30 shapes), M8 (94 to 96)        rails on M1 and M2 (0.018), M7 straps of
                                                     0.16 over the spine and 0.544 over the
                                                     slices, M8 and M9 straps of 1.6
 ``lsq_slice``  M6 (30 VDD and 33 VSS shapes), and   rails on M1 and M2 (0.018), M5 straps of
@@ -192,13 +192,13 @@ table gives the drop of each level, measured on the same DEF as the hand-off.
 =============  ======  ==========  ==========  =============================================
 Level          Share   VDD         VSS         Report
 =============  ======  ==========  ==========  =============================================
-``lsq_top``    2.0%    4.66%       5.68%       ``build/signoff/lsq_top/report.json``, open
+``lsq_top``    2.0%    1.448%      1.703%      ``build/signoff/lsq_top/report.json``, pass
 ``lsq_slice``  0.4%    0.301%      0.318%      ``build/signoff/lsq_slice/report.json``, pass
 =============  ======  ==========  ==========  =============================================
 
-The top's share is exceeded, worst at the end of a repeater row in a texture channel. With
-the slice's drop added and scaled by 1.25, the block reaches 6.20% on VDD and 7.50% on VSS
-against 3% (``signoff/pending``, keys ``lsq_top.ir_margin.VDD`` and ``lsq_top.ir_margin.VSS``).
+The top's worst points are the input port buffers on the south edge's first rows. With the
+slice's drop added and scaled by 1.25, the block reaches 2.186% on VDD and 2.527% on VSS
+against 3% (``make ir-margin``).
 
 8 Scan and test modes
 =====================

@@ -106,8 +106,8 @@ top-route-9, sign-off (top-layout-2)       2.196          1.83           7,563
 On top-route-9 the VSS drop passes and the VDD drop misses by 0.2% at a clock buffer
 (clkbuf_5_1__f_core_clk, 261.4, 202.5 um) at the edge of the northern texture fence, one of
 the rails that the derivation already named as its weak point (10.794 um of rail where 7.1 um
-would be needed at that current). The drop maps of the run are runs/img/lsq_top_drop_VDD.png
-and lsq_top_drop_VSS.png (scripts/drop_map.py, make drop-maps).
+would be needed at that current). The drop maps of the run are runs/img/lsq_top_drop_VDD_route9.png
+and lsq_top_drop_VSS_route9.png (scripts/drop_map.py, make drop-maps).
 
 5 Flow figures and flat timing
 ==============================
