@@ -296,6 +296,8 @@ versions:
 # The sign-off takes each bump's feed points from the map, along its strap
 # under the whole pad. The pads are taken as half the pitch across.
 TOP_DIE    := 515.7 257.85
+# The slice's die, as its floorplan makes it, for its drop maps
+SLICE_DIE  := 214.218 55.35
 BUMP_PITCH := 50
 BUMP_PAD   := 25
 
@@ -518,6 +520,9 @@ drop-maps:
 	$(foreach net,VDD VSS,\
 	python3 scripts/drop_map.py $(call SIGNOFF_OUT,lsq_top)/ir/$(net).voltage.csv $(net) 0.7 $(TOP_DIE) \
 	    runs/img/lsq_top_drop_$(net).png;)
+	$(foreach net,VDD VSS,\
+	python3 scripts/drop_map.py $(call SIGNOFF_OUT,lsq_slice)/ir/$(net).voltage.csv $(net) 0.7 $(SLICE_DIE) \
+	    runs/img/lsq_slice_drop_$(net).png 0.4;)
 
 # Distance from each port of the top to its first register, on the
 # routed database unless PORTS_DB names another

@@ -4,10 +4,10 @@
 # Picture of a rail's static drop from sign-off
 # ==============================================================
 
-# Usage: drop_map.py VOLTAGE.csv NET SUPPLY_V DIE_WIDTH DIE_HEIGHT OUT.png
+# Usage: drop_map.py VOLTAGE.csv NET SUPPLY_V DIE_WIDTH DIE_HEIGHT OUT.png [FULL_SCALE_PCT]
 # Each 1 um square shows the worst drop of the pins in it, black for 0%
-# through red and yellow to white at 2.5% of the supply or more. Squares
-# without a pin are grey.
+# through red and yellow to white at the full scale (2.5% of the supply
+# unless given) or more. Squares without a pin are grey.
 
 import csv
 import struct
@@ -32,10 +32,14 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    if len(sys.argv) != 7:
-        raise SystemExit("usage: drop_map.py VOLTAGE.csv NET SUPPLY_V DIE_WIDTH DIE_HEIGHT OUT.png")
+    if len(sys.argv) not in (7, 8):
+        raise SystemExit("usage: drop_map.py VOLTAGE.csv NET SUPPLY_V DIE_WIDTH DIE_HEIGHT OUT.png "
+                         "[FULL_SCALE_PCT]")
     voltages, net, out = sys.argv[1], sys.argv[2], sys.argv[6]
     supply, die_width, die_height = map(float, sys.argv[3:6])
+    full_scale = float(sys.argv[7]) if len(sys.argv) == 8 else FULL_SCALE_PCT
+    if full_scale <= 0:
+        raise SystemExit(f"drop_map: full scale {full_scale}% is not above 0")
 
     width, height = int(die_width) + 1, int(die_height) + 1
     grid = [[None] * width for _ in range(height)]
@@ -60,14 +64,14 @@ def main():
             if drop is None:
                 row += [38, 38, 38] * SCALE
                 continue
-            level = min(max(drop / FULL_SCALE_PCT, 0.0), 1.0)
+            level = min(max(drop / full_scale, 0.0), 1.0)
             row += [int(255 * min(3 * level, 1)), int(255 * min(max(3 * level - 1, 0), 1)),
                     int(255 * min(max(3 * level - 2, 0), 1))] * SCALE
         rows += [row] * SCALE
     write_png(out, width * SCALE, height * SCALE, rows)
 
     worst = max(drop for line in grid for drop in line if drop is not None)
-    print(f"drop_map: {net} {pins} pins, worst {worst:.2f}% of {supply} V, {out}")
+    print(f"drop_map: {net} {pins} pins, worst {worst:.2f}% of {supply} V, full scale {full_scale}%, {out}")
 
 
 if __name__ == "__main__":
