@@ -76,10 +76,36 @@ signoff-slice-4  slice      whole sign-off         +1.8             0           
 signoff-slice-5  slice      whole sign-off         +1.8             0            +9.6      0 DRC       SIGNOFF PASS, recorded
 top-drc-4        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-9
 top-levels-2     top        levels check           n/a              n/a          n/a       n/a         passes on signoff-slice-5
+top-trial-b      top        GDS, by hand           -161.8           -80.80       +5.0      3,236       fences take their cells, 41
+                                                                                                       router iterations
+top-trial-grt    top        global route repair,   -326.7 (grt)     n/a          n/a       132,020     repair on global routes,
+                            stopped                                                                    not taken
+top-trial-c      top        global route, stopped  -118.7 (cts)     -17.89       +1.0      9,935       outer straps 2.7 um from
+                                                                                                       the rows' ends, not taken
+top-trial-d      top        detailed route,        -112.4 (cts)     -10.33       +1.1      7,808       density 0.65, pins over the
+                            stopped                                                                    rows, not taken
+top-b-1          top        layout checks          -148.1           -55.1        n/a       n/a         VDD 1.609%, VSS 2.143%, slew
+                                                                                                       failed, stopped after ir
+top-trial-e      top        ECO and final, by      -161.1           -81.27       +5.1      3,236       3 nets repaired on extracted
+                            hand                                                                       wires
+top-route-10     top        GDS and views          -161.1           -81.27       +5.1      3,236       equals top-trial-e, built
+                                                                                                       by make at f8420a2
+top-whole-3      top        whole sign-off,        -164.5           -118.3       +1.5      n/a         top-route-9: audit and DRC
+                            recorded                                                                   pass, FAIL on stale rows
+top-e-1          top        layout checks          -147.1           -55.3        +5.0      n/a         drop 1.448% and 1.703%, 15
+                                                                                                       passed
+top-e-levels     top        levels check           n/a              n/a          n/a       n/a         passes with the judged GDS
+top-drc-5        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-10
+top-e-audit      top        timing audit,          n/a              n/a          n/a       n/a         not judged
+                            stopped
+handoff-2        both       hand-off views         n/a              n/a          n/a       n/a         manifests at f8420a2
+ci-10            both       CI dry run             -200.2 (route)   n/a          -28.6     3,236       passed in 1 h 53 min 49 s at
+                                                                                                       f288b6b, beside a DRC run
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-5 and
-signoff-top-1, as the sign-off command's ``--record`` option writes them. The records of these runs are ``2026-12-24-first-trial.rst`` (through bench-2),
-``2026-12-24-freeze.rst`` (slice-place-4 to gatesim-2), ``2026-12-24-routing.rst`` (final-2
-to bench-4), ``2026-12-25-top-spine.rst`` (top-route-5 to top-layout-1) and
-``2026-12-25-top-closure.rst`` (from top-new-1).
+top-whole-3, as the sign-off command's ``--record`` option writes them. The records of these
+runs are ``2026-12-24-first-trial.rst`` (through bench-2), ``2026-12-24-freeze.rst``
+(slice-place-4 to gatesim-2), ``2026-12-24-routing.rst`` (final-2 to bench-4),
+``2026-12-25-top-spine.rst`` (top-route-5 to top-layout-1), ``2026-12-25-top-closure.rst``
+(top-new-1 to top-levels-2) and ``2026-12-25-fences.rst`` (from top-trial-b).
