@@ -24,10 +24,10 @@ make builds from this commit, and it equals top-trial-b and top-trial-e stage fo
 
 On top-route-9 the worst VDD drop stood on row 202.5, just above the northern texture fence.
 The fence held only the texture registers, so the cells that serve them alone were legalized
-onto the nearest rows outside it: the inverter between the two stages of every bit (544 a
+onto the nearest rows outside it: the inverter between the two stages of every bit (272 a
 fence, from the scan flops' inverted output) and the repair, hold and clock buffers on their
-inputs. In the fence's span the three rows above and below it held 351 such cells and were 78%
-to 92% full, where the spine's rows average about 60%. The top-route-9 rows, cell area over
+inputs. In the fence's span the three rows above and below it held 351 buffers, most of them on
+the texture registers' nets, and were 78% to 92% full. The top-route-9 rows, cell area over
 the fence's 54 um::
 
    row (um)   full   cells
@@ -40,10 +40,10 @@ the global placer spreads the inverters among their registers, and before each l
 after it (placement, the tree, global route and the routed ECO) a cell joins a fence when it
 serves only members or is fed only by members and stands within 3 um of the fence
 (``flow/common/fences.tcl``). The margin keeps the port buffers and the texture repeaters where
-they are. In the trial the floorplan joined 544 cells a fence, the placement stage 720 and the
-tree stage 545; the rows inside the fence are then 30% to 66% full. About 100 buffers of the
-spine's vertical buses, which cross the texture band and serve no member, still stand on the
-row above the northern fence (row 202.23, 81% full).
+they are. In trial b the floorplan joined 544 cells (272 a fence), the placement stage 720 and
+the tree stage 545. In top-route-10 the rows just outside the fences are 50% to 72% full over
+the fences' span, partly with buffers of the spine's vertical buses, which cross the texture
+band and serve no member (68 of them on row 202.23, 49.8% full).
 
 3 Runs of the new flow
 ======================
