@@ -34,6 +34,23 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
 CORNERS   := SS TT FF
+
+# A faster threshold flavour that a level's swap stage may give the cells
+# of paths that miss setup on the routed level (flow/LEVEL/eco_settings.tcl).
+# Its cells have the footprint, pins and blockages of the LVT ones, so its
+# LEF and GDS join the level's from that stage on.
+lsq_slice_SWAP_VT :=
+lsq_top_SWAP_VT   := SLVT
+swap_libs = $(if $(2),$(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)_$(1)_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(2)_$(1)_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)_$(1)_nldm_211120.lib.gz)
+swap_lef  = $(if $(1),$(PLATFORM)/lef/asap7sc7p5t_28_$(1:VT=)_1x_220121a.lef)
+swap_gds  = $(if $(1),$(PLATFORM)/gds/asap7sc7p5t_28_$(1:VT=)_220121a.gds)
+# The flavour's views for the stage of a level (1) at a corner (2)
+swap_env  = $(if $($(1)_SWAP_VT),SWAP_CELL_LEF=$(call swap_lef,$($(1)_SWAP_VT)) \
+                SWAP_CELL_LIBS="$(call swap_libs,$(2),$($(1)_SWAP_VT))")
 CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
 # The kit ships the SRAM without a layout, only its LEF.
 EMPTY_GDS_CELLS := fakeram7_64x256
@@ -99,6 +116,8 @@ FORCE:
 define run_stage
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELL_LIBS="$(call cell_libs,SS)" PNR_DONT_USE="$(DONT_USE)" \
 	$(if $(FAST_LIBS),FAST_CELL_LIBS="$(FAST_LIBS)" FAST_MACRO_LIBS=$(FAST_MACRO_LIB)) \
+	$(if $(SWAP_STAGE),$(call swap_env,$(1),SS) \
+	    $(if $($(1)_SWAP_VT),FAST_SWAP_CELL_LIBS="$(call swap_libs,FF,$($(1)_SWAP_VT))")) \
 	$(RUN_PNR) $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl) 2>&1 | tee $(BUILD)/$(1)/$(2).log
 endef
 
@@ -146,9 +165,22 @@ $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb $($(1)_VIEWS) flow/common/eco.tcl
                        $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
 	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
 
-$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $($(1)_VIEWS) flow/common/finish.tcl flow/$(1)/settings.tcl \
+# The swap stage writes only a list of cells and their faster twins,
+# which the finish stage applies.
+$(BUILD)/$(1)/swap.sum: $(BUILD)/$(1)/eco.odb $($(1)_VIEWS) flow/common/swap.tcl flow/$(1)/settings.tcl \
+                        flow/common/eco_steps.tcl $(wildcard flow/$(1)/eco_settings.tcl) \
+                        $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
+	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE) \
+	    $(call swap_libs,SS,$($(1)_SWAP_VT)) $(call swap_libs,FF,$($(1)_SWAP_VT)) $(call swap_lef,$($(1)_SWAP_VT)))
+
+$(BUILD)/$(1)/swaps.tsv: $(BUILD)/$(1)/swap.sum
+	$$(call run_stage,$(1),swap)
+
+$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/swaps.tsv $($(1)_VIEWS) flow/common/finish.tcl \
+                          flow/$(1)/settings.tcl flow/common/eco_steps.tcl $(wildcard flow/$(1)/eco_settings.tcl) \
                           $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
-	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
+	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE) \
+	    $(call swap_libs,SS,$($(1)_SWAP_VT)) $(call swap_libs,FF,$($(1)_SWAP_VT)) $(call swap_lef,$($(1)_SWAP_VT)))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 $(BUILD)/$(1)/pdn.odb:       $(BUILD)/$(1)/pdn.sum
@@ -158,9 +190,10 @@ $(BUILD)/$(1)/grt.odb:       $(BUILD)/$(1)/grt.sum
 $(BUILD)/$(1)/route.odb:     $(BUILD)/$(1)/route.sum
 $(BUILD)/$(1)/eco.odb:       $(BUILD)/$(1)/eco.sum
 
-LATE_STAGES_$(1) := $(addprefix $(BUILD)/$(1)/,cts.odb grt.odb route.odb eco.odb final.odb)
+LATE_STAGES_$(1) := $(addprefix $(BUILD)/$(1)/,cts.odb grt.odb route.odb eco.odb swaps.tsv final.odb)
 $$(LATE_STAGES_$(1)): private FAST_LIBS = $(call cell_libs,FF)
 $$(LATE_STAGES_$(1)): $(FAST_MACRO_LIB)
+$(BUILD)/$(1)/swaps.tsv $(BUILD)/$(1)/final.odb: private SWAP_STAGE = 1
 
 $(BUILD)/$(1)/%.odb:
 	$$(call run_stage,$(1),$$*)
@@ -177,12 +210,13 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $($(1)_VIEWS) $($(1)_GDS) flow/common/gds.py
 	klayout -zz -r flow/common/gds.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final.def \
 	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(filter %.lef,$($(1)_VIEWS))" \
-	    -rd gds_files="$(CELL_GDS) $($(1)_GDS)" -rd empty_cells="$(EMPTY_GDS_CELLS)" \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(call swap_lef,$($(1)_SWAP_VT)) $(MACRO_LEF) $(filter %.lef,$($(1)_VIEWS))" \
+	    -rd gds_files="$(CELL_GDS) $(call swap_gds,$($(1)_SWAP_VT)) $($(1)_GDS)" -rd empty_cells="$(EMPTY_GDS_CELLS)" \
 	    -rd out_file=$$@ 2>&1 | tee $(BUILD)/$(1)/gds.log
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def $($(1)_VIEWS) flow/common/picture.tcl
 	LEVEL=$(1) LAYOUT_DEF=$(BUILD)/$(1)/final.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	CELL_LEFS="$(CELL_LEFS) $(call swap_lef,$($(1)_SWAP_VT))" \
 	openroad -gui -no_init -no_splash flow/common/picture.tcl 2>&1 | tee $(BUILD)/$(1)/picture_final.log
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $($(1)_VIEWS) flow/common/picture.tcl
@@ -235,12 +269,13 @@ $(TOP_DIR)/abstract.sdc: constraints/lsq_top_func.sdc
 
 $(TOP_DIR)/abstract.sum: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/abstract.sdc \
                          flow/lsq_top/abstract.tcl flow/lsq_top/settings.tcl flow/common/kit.tcl \
-                         flow/common/blocks.tcl FORCE
-	$(call stamp,$(foreach corner,$(CORNERS),$(call cell_libs,$(corner))))
+                         flow/common/blocks.tcl flow/common/eco_steps.tcl FORCE
+	$(call stamp,$(foreach corner,$(CORNERS),$(call cell_libs,$(corner)) $(call swap_libs,$(corner),$(lsq_top_SWAP_VT))))
 
 $(TOP_DIR)/lsq_top.lef: $(TOP_DIR)/abstract.sum
 	$(foreach corner,$(CORNERS),\
 	LEVEL=lsq_top BUILD_DIR=$(TOP_DIR) CORNER=$(corner) CELL_LIBS="$(call cell_libs,$(corner))" \
+	$(call swap_env,lsq_top,$(corner)) \
 	PNR_DONT_USE="$(DONT_USE)" ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc \
 	$(RUN_PNR) flow/lsq_top/abstract.tcl 2>&1 | tee $(TOP_DIR)/abstract_$(corner).log;)
 
@@ -251,7 +286,7 @@ $(TOP_DIR)/lsq_top_SS.lib $(TOP_DIR)/lsq_top_TT.lib $(TOP_DIR)/lsq_top_FF.lib: $
 # Targets
 # --------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views picture abstract check slice top versions
+.PHONY: synth floorplan pdn place cts grt route eco swap finish gds views picture abstract check slice top versions
 
 synth:     $(BUILD)/$(LEVEL)/synth.v
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
@@ -261,6 +296,7 @@ cts:       $(BUILD)/$(LEVEL)/cts.odb
 grt:       $(BUILD)/$(LEVEL)/grt.odb
 route:     $(BUILD)/$(LEVEL)/route.odb
 eco:       $(BUILD)/$(LEVEL)/eco.odb
+swap:      $(BUILD)/$(LEVEL)/swaps.tsv
 finish:    $(BUILD)/$(LEVEL)/final.odb $(BUILD)/$(LEVEL)/final.png
 gds:       $(BUILD)/$(LEVEL)/final.gds
 picture:   $(BUILD)/$(LEVEL)/place.png

@@ -18,7 +18,11 @@ requirements and the changed sections, of a candidate change to the top: a copy 
 register of every bus into the slices in each slice row, and a refill lookup with one table
 read a path. The candidate overflowed the top's global route and was not taken into the design
 (run record of the top's closure runs), so its rows name the bench cases that were run on the
-candidate's RTL, which is not in the repository. The fixes stand
+candidate's RTL, which is not in the repository. Rows Q1 to Q8 come from a review, by a
+reviewer given only the requirements and sections 2, 10.4, 10.5, 11 and 13.1 as changed, of
+two closing steps of the top's routed ECO: SLVT twins on late paths, and an earlier clock for
+the spine fill register's clock gate. The earlier clock was not taken into the flow, since the
+ECO's route did not close with it (run record of the flavour runs). The fixes stand
 in the specification. The cover names the testbench run, the model run by ``make model``, or
 the layout run that shows the case. The run records in ``runs/`` give the results.
 
@@ -425,3 +429,59 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - note
      - The RTL asserts that a fill write and an SRAM grant to one slice never share a cycle.
      - RTL assertion in lsq_top.sv, every bench run
+   * - Q1
+     - The fill buses took about 500 ps against the 292 ps outside share of the slice boundary
+       budget. If the slice's paths from its fill pins use the whole inside share, the slice
+       fails in flat timing, and the slice's own run cannot show it.
+     - serious
+     - The top is timed with the slices' timing views, which hold each slice's own paths from
+       its pins, not its budget, and flat timing reads the same paths with both netlists. Both
+       list the fill buses' remaining miss. The text of the slice boundary budget now says so.
+     - sign-off slack check of the top; make flat-timing
+   * - Q2
+     - Swaps on the fill paths speed their shortest paths at FF too, against the hold margin
+       that the earlier clock spends, and the order of the two steps is not given.
+     - serious
+     - The earlier clock was not taken. The swap comes last in the stage, after hold repair
+       and the route, and takes back each swap that lowers a path's hold slack below its floor.
+     - sign-off hold at FF and SS in both modes; eco.log of the routed ECO
+   * - Q3
+     - The swap looks only at setup, and no hold repair follows it, so a swapped cell on a
+       short path can break hold at FF in func or shift mode.
+     - serious
+     - Each swap is timed at once, and it is taken back if the hold slack through the cell falls
+       below 6 ps at any corner, or below what it was if that was lower.
+     - sign-off hold in func and shift; eco.log (swaps kept back for hold)
+   * - Q4
+     - The earlier clock had no upper bound, its skew was given at SS only, and a tap about
+       190 ps earlier would break the clock gating check of the gate's enable.
+     - serious
+     - The candidate took its tap 104.8 ps earlier and bounded it at 150 ps. It was not taken
+       into the flow.
+     - flavour run records
+   * - Q5
+     - Moving a gate's clock pin onto a higher tree buffer changes the arrivals of that buffer's
+       other sinks, possibly a port register's, and the new wire's slew.
+     - minor
+     - Not taken. The swap keeps every clock network cell, so the tree is unchanged.
+     - sign-off clocks check
+   * - Q6
+     - It is not stated what the 25% share is counted over, and the swap had no stop at it.
+     - minor
+     - The share is counted for each level's netlist, taps, fill, macros and blocks aside. The
+       swap stops at a fifth of the top's cells.
+     - make slvt-share
+   * - Q7
+     - The ``l1_req_ready`` path to the L1 request hold state leaves about 46 ps for wire, and
+       with 5% derate on its cells a register 40 um away off the route fails.
+     - minor
+     - Not from the change. The path is timed with derates by the sign-off and stays on the
+       pending list while it misses.
+     - sign-off slack check of the top; make check-ports
+   * - Q8
+     - In shift mode both clocks run at 100 MHz while they are timed as asynchronous groups, so
+       a chain that passes from a ``fab_clk`` flop to a ``core_clk`` flop would shift untimed.
+     - minor
+     - Not from the change. The texture stages have a chain of their own, and the crossings
+       check finds no path between the clocks.
+     - sign-off crossings check; make netlist-sims (scan shift)

@@ -271,6 +271,11 @@ File                          Content
 ``manifest.tsv``              sizes, SHA-256 sums and commit
 ============================  =================================================================
 
+The slice uses LVT cells only. The top uses LVT cells and, on the paths that its swap stage
+gave the faster flavour, their SLVT twins, so reading the top's netlist, DEF or GDS needs the
+kit's SLVT LEF, GDS and Liberty beside the LVT ones. The list of swapped cells is
+``build/lsq_top/swaps.tsv``.
+
 The kit has one set of extraction rules, with a single density model, so the extracted wires
 are the same at every corner and one SPEF serves all three. The sign-off's own extraction of
 the slice likewise gives 99.40 pF of wire capacitance at SS, TT and FF

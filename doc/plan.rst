@@ -76,6 +76,17 @@ the sign-off configuration.
 
 The slice has only ``core_clk``. The fabric domain has no reset (section 12).
 
+Synthesis, placement, the clock tree and every repair use LVT cells only. Once the top's routed
+ECO stage has repaired hold and routed again, each LVT cell on the worst path to every endpoint
+that misses setup, or meets it by less than 10 ps, takes its SLVT twin, round after round until
+the worst path reaches that margin or has no LVT cell left. A twin has its LVT cell's footprint,
+pins and blockages and differs only in its threshold implant, so no cell or wire moves. A swap
+that takes the hold slack through the cell below 6 ps at any corner, or below what it was if
+that was lower, is taken back, since no hold repair follows. Clock network cells keep LVT, so
+the tree's latency, and with it the mean arrival that the port budgets count from, stay as the
+tree builder left them. The swap stops at a fifth of the top's cells, below the specification's
+quarter, which ``make slvt-share`` checks at each level.
+
 3 Interfaces
 ============
 
@@ -598,6 +609,11 @@ slice pins.
 
 The outside share holds the top register, the spine wire and its buffers. The slice is
 constrained with these input and output delays from the mean clock arrival at its signal pins.
+The fill buses (data and entry) are the exception to a short spine wire: one spine register
+loads the pins of all eight slices along about 200 um of spine, which took about 500 ps at SS
+on the routed top against the 292 ps outside share. The top is timed against the slices'
+timing views, which hold each slice's own paths from its pins, and flat timing checks the same
+paths with both levels' netlists.
 Flat timing across the hierarchy checks the real paths once both levels are routed.
 
 10.6 Pins and channels
@@ -671,6 +687,7 @@ Every register bank with an enable is clocked through ``lsq_clock_gate``, whose 
 ``scan_en``. In ``shift`` mode both clocks run at 100 MHz. The budgets of section 10.4 count
 from the mean clock arrival at the port registers, so the skew among those registers is kept
 small, and sign-off checks it.
+
 
 12 Resets
 =========

@@ -4,9 +4,26 @@
 # ==============================================================
 
 source flow/common/stage.tcl
+source flow/common/eco_steps.tcl
+if {[file exists flow/$design_level/eco_settings.tcl]} {
+    source flow/$design_level/eco_settings.tcl
+}
 
 load_stage eco
 set block [ord::get_db_block]
+
+# --------------------------------------------------------------
+# Faster flavour
+# --------------------------------------------------------------
+
+# The swap stage's list gives late cells their faster twins. Filler
+# placement keeps each implant's own fillers beside its cells, so the
+# fill and decap lists gain the twins too.
+if {[read_swap_flavour]} {
+    puts "finish: [apply_swaps $build_dir/swaps.tsv] cells take the faster flavour"
+    lappend filler_cells {*}[flavour_twins $filler_cells]
+    lappend physical_cells {*}[flavour_twins $physical_cells]
+}
 
 # --------------------------------------------------------------
 # Fill

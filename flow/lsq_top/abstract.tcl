@@ -6,12 +6,14 @@
 source flow/common/kit.tcl
 source flow/lsq_top/settings.tcl
 source flow/common/blocks.tcl
+source flow/common/eco_steps.tcl
 set build_dir $::env(BUILD_DIR)
 set corner    $::env(CORNER)
 
 # The routed top is timed on its own tree and extracted wires, with the
 # slices' timing views of the same corner.
 read_db $build_dir/final.odb
+read_swap_flavour
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
