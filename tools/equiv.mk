@@ -15,7 +15,7 @@ EQUIV_CONSTANTS    := scan_en=0
 EQUIV_IGNORED      := TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
                       DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
-EQUIV_LIBS    = $(call cell_libs,SS) $(MACRO_LIB)
+EQUIV_LIBS    = $(call cell_libs,SS) $(call swap_libs,SS,$($(LEVEL)_SWAP_VT)) $(MACRO_LIB)
 EQUIV_DIR     = $(BUILD)/$(LEVEL)/equiv
 EQUIV_NETLIST = $(firstword $(wildcard $(BUILD)/$(LEVEL)/final.v $(BUILD)/$(LEVEL)/cts.v $(BUILD)/$(LEVEL)/place.v) $(BUILD)/$(LEVEL)/synth.v)
 EQUIV_STAGE   = $(EQUIV_NETLIST)

@@ -13,7 +13,9 @@ SIM_RUN      = $(RUN_SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS
 
 # The kit's models name the RVT cells, and the netlists use the LVT
 # cells of the same function, so a renamed copy is made in the build
-# folder. The tap cell comes from the kit's empty models.
+# folder, with a second copy of each cell's module for the SLVT twins
+# that the top's routed ECO stage may swap in. The tap cell comes from
+# the kit's empty models.
 KIT_MODELS := $(addprefix $(PLATFORM)/verilog/stdcell/, \
                 asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                 asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -24,6 +26,8 @@ SIM_RAM    := tb/models/fakeram7_64x256.sv
 $(SIM_CELLS): $(KIT_MODELS)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+	sed -n '/^\s*module \w*_ASAP7_75t_R\b/,/^\s*endmodule/p' $(filter-out %/empty.v,$^) | \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' >> $@
 
 # --------------------------------------------------------------
 # Netlists
