@@ -23,10 +23,10 @@ KIT_MODELS := $(addprefix $(PLATFORM)/verilog/stdcell/, \
 SIM_CELLS  := $(SIM_DIR)/cells_lvt.v
 SIM_RAM    := tb/models/fakeram7_64x256.sv
 
-$(SIM_CELLS): $(KIT_MODELS)
+$(SIM_CELLS): $(KIT_MODELS) tools/sim.mk
 	@mkdir -p $(@D)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
-	sed -n '/^\s*module \w*_ASAP7_75t_R\b/,/^\s*endmodule/p' $(filter-out %/empty.v,$^) | \
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_MODELS) > $@
+	sed -n '/^\s*module \w*_ASAP7_75t_R\b/,/^\s*endmodule/p' $(filter-out %/empty.v,$(KIT_MODELS)) | \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' >> $@
 
 # --------------------------------------------------------------
