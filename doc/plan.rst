@@ -688,7 +688,6 @@ Every register bank with an enable is clocked through ``lsq_clock_gate``, whose 
 from the mean clock arrival at the port registers, so the skew among those registers is kept
 small, and sign-off checks it.
 
-
 12 Resets
 =========
 

@@ -101,6 +101,20 @@ top-e-audit      top        timing audit,          n/a              n/a         
 handoff-2        both       hand-off views         n/a              n/a          n/a       n/a         manifests at f8420a2
 ci-10            both       CI dry run             -200.2 (route)   n/a          -28.6     3,236       passed in 1 h 53 min 49 s at
                                                                                                        f288b6b, beside a DRC run
+top-flavour-t1   top        routed ECO, trial      -72.5 (est.)     -0.52        +5.2      n/a         1,075 router violations,
+                                                                                                       swap before the route
+top-flavour-t7   top        routed ECO, trial      n/a              n/a          n/a       n/a         earlier fill gate, stopped
+                                                                                                       at 685 violations
+top-route-11     top        GDS and views          -64.3            -2.83        +5.2      3,236       11,360 SLVT swaps, built by
+                                                                                                       make at 59bb7db
+top-f-1          top        layout checks          -52.3            -1.72        +5.0      n/a         VSS drop 2.14% (slices
+                                                                                                       counted), 15 passed
+top-f-ir         top        power and drop         n/a              n/a          n/a       n/a         VSS 2.1437% again, 227.33
+                                                                                                       mW with the slices
+top-drc-6        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-11
+top-f-levels     top        levels check           n/a              n/a          n/a       n/a         passes with the judged GDS
+ci-11            both       CI dry run             -200.2 (route)   n/a          -28.6     3,236       passed in 1 h 35 min 25 s at
+                                                                                                       768fee6, beside sign-off
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-5 and
