@@ -113,6 +113,7 @@ top-f-ir         top        power and drop         n/a              n/a         
                                                                                                        mW with the slices
 top-drc-6        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-11
 top-f-levels     top        levels check           n/a              n/a          n/a       n/a         passes with the judged GDS
+handoff-3        both       hand-off views         n/a              n/a          n/a       n/a         manifests at 3aa9bcb
 ci-11            both       CI dry run             -200.2 (route)   n/a          -28.6     3,236       passed in 1 h 35 min 25 s at
                                                                                                        768fee6, beside sign-off
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
