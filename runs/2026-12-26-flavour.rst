@@ -90,6 +90,28 @@ in the order unit then missed hold by up to 80.2 ps before hold repair, and thei
 went into the rows where the route stalls (t1, t4, t7). Sizing on the extracted wires after
 the swap (t1) resized 30 cells and gained less than 0.1 ps.
 
+A last trial, t8, made the earlier clock at the clock tree stage instead, before the tree's
+repair, so that its hold buffers were placed and routed with the rest, and then ran the
+stages of this commit (8 threads, by hand from top-route-10's placement). It was not signed off:
+
+==================================  =================  =================
+Flow figure                         top-route-11       t8
+==================================  =================  =================
+After the tree, setup / TNS         -104.5 / -12.27    -115.1 / -8.65
+Global route, setup / TNS           -200.2 / -100.41   -159.6 / -41.68
+Overflow after the tree (tracks)    3,236              8,211
+Detailed route, violations          0 after 41 rounds  0 after 33 rounds
+Routed ECO, hold buffers            5,310              4,945
+SLVT swaps                          11,360             9,245
+Final setup / TNS at SS             -64.3 / -2.83      -52.3 / -0.34
+Final hold at FF                    +5.16              +1.10
+==================================  =================  =================
+
+In t8 the fill data reads -8.2 ps, and the misses left are the ready bits (-52.3 ps), the
+refill lookup (-48.3 ps) and the fill entry (-47.9 ps); its hold at FF stays at 1.10 ps after
+the routed hold repair, on a path from the refill register into an order unit row, against
+the 5 ps that the top keeps for flat timing.
+
 5 Sign-off runs
 ===============
 
@@ -179,8 +201,9 @@ would change:
 
 * The fill buses load all eight slices from one spine register, over up to nine buffers of
   spine wire. An earlier clock for the register's gate gains about 100 ps but needs hold
-  repair on the scan paths into the order unit's rows, which the routed ECO cannot route. Made
-  at the clock tree stage, before the detailed route, it would be routed with the rest.
+  repair on the scan paths into the order unit's rows, which the routed ECO cannot route.
+  Made at the clock tree stage (t8) it routed and met the fill data within 8.2 ps, at the cost
+  of hold margin, and waits for a sign-off run.
 * The miss unit's ready bits (``hold_free_q``) are read from ``l1_req_ready``, so placement
   keeps them as port registers beside the L1 pins on the north edge (255 um), while each
   drives one slice's pin, slice 0's at the south edge.
