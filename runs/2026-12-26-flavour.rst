@@ -110,7 +110,17 @@ Final hold at FF                    +5.16              +1.10
 In t8 the fill data reads -8.2 ps, and the misses left are the ready bits (-52.3 ps), the
 refill lookup (-48.3 ps) and the fill entry (-47.9 ps); its hold at FF stays at 1.10 ps after
 the routed hold repair, on a path from the refill register into an order unit row, against
-the 5 ps that the top keeps for flat timing.
+the 5 ps that the top keeps for flat timing. The sign-off's slack check alone on t8 (run
+t8-slack, in a separate checkout beside signoff-slice-5) reads setup -47.0 ps over 14
+endpoints (TNS -0.23 ns) and one hold miss in an order unit scan path::
+
+   fail hold/func/FF: -3.9e-05 ns (at least 0), u_order.gen_slice_succ[5].gen_entry[29].row_q[0]$_DFF_P_/QN
+        to u_order.gen_slice_succ[4].gen_entry[12].row_q[5]$_DFF_P_/SI; 1 of 39521 endpoints miss
+   fail setup/func/SS: -0.046973 ns (at least 0), u_miss.hold_free_q[0]$_SDFF_PP0_/QN to u_slice_0/mreq_ready;
+        14 of 39410 endpoints miss, by 0.2346 ns in all
+
+The trial is not taken into the flow: it trades the fill buses for hold margin that the top
+does not have, and leaves the ready bits and the refill lookup as they are.
 
 5 Sign-off runs
 ===============

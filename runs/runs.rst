@@ -106,7 +106,9 @@ top-flavour-t1   top        routed ECO, trial      -72.5 (est.)     -0.52       
 top-flavour-t7   top        routed ECO, trial      n/a              n/a          n/a       n/a         earlier fill gate, stopped
                                                                                                        at 685 violations
 top-flavour-t8   top        GDS, trial             -52.3            -0.34        +1.1      8,211       earlier fill gate at the
-                                                                                                       tree, not signed off
+                                                                                                       tree, not taken
+t8-slack         top        slack check            -47.0            -0.23        -0.04     n/a         14 setup and 1 hold ends
+                                                                                                       miss on trial t8
 top-route-11     top        GDS and views          -64.3            -2.83        +5.2      3,236       11,360 SLVT swaps, built by
                                                                                                        make at 59bb7db
 top-f-1          top        layout checks          -52.3            -1.72        +5.0      n/a         VSS drop 2.14% (slices
