@@ -169,10 +169,18 @@ The misses at SS in the functional mode, by class::
 
 The own checks on top-f-1: SLVT share 11.6% at the top and 0% at the slice (``make
 slvt-share``), the routed floorplan checks and the port distances pass, and flat timing reads
-the setup miss above and meets hold in both modes. The levels check, run alone as
-top-f-levels, passes with the GDS that signoff-slice-5 judged. The clocks check of the timing audit, started in
-top-f-1 beside the others, searches from each input port alone and had not ended when this
-record was written.
+the setup miss above and meets hold in both modes. The levels check passes with the GDS that
+signoff-slice-5 judged (top-f-levels, run alone, and top-f-1). The clocks check of the timing
+audit passes on top-route-11, after 3 h 40 min on one core::
+
+   PASS  clocks       16 of 16 items passed, 13228 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL lsq_top (not signed off): 17 passed; failed: ir; open: slack; not run: lock,
+        design, bench, coverage, mutants, frozen, antenna, drc, sdc, constrained, exceptions,
+        rebuilt, goals, faults, record
+
+The ir check failed rather than stood open because its pending row was written after the run
+began.
 
 The DRC of top-route-11 (top-drc-6) passes, on the same 271 of the die's 1,352 windows as
 top-drc-5, with the same 381,551 markers in the 15 rules that stock blocks break too, so the

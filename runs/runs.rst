@@ -112,7 +112,7 @@ t8-slack         top        slack check            -47.0            -0.23       
 top-route-11     top        GDS and views          -64.3            -2.83        +5.2      3,236       11,360 SLVT swaps, built by
                                                                                                        make at 59bb7db
 top-f-1          top        layout checks          -52.3            -1.72        +5.0      n/a         VSS drop 2.14% (slices
-                                                                                                       counted), 15 passed
+                                                                                                       counted), 17 passed
 top-f-ir         top        power and drop         n/a              n/a          n/a       n/a         VSS 2.1437% again, 227.33
                                                                                                        mW with the slices
 top-drc-6        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-11
