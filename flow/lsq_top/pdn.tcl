@@ -136,6 +136,74 @@ add_pdn_connect -grid slices -layers {M7 M8}
 pdngen
 
 # --------------------------------------------------------------
+# South band
+# --------------------------------------------------------------
+
+# The rows along the south edge are the spine's farthest from a VSS bump,
+# so there the grid above M7 leaves their rails less of the drop, and
+# they take straps at half the run: one of each net midway between two
+# spine straps and one in each edge gap, over the rows below the band's
+# top. The grid generator sets straps over whole rows only, so each new
+# strap copies its neighbour's wire and via stacks, shifted across.
+proc add_band_straps {net_name x0 x1 band_top} {
+    global m7_width
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M7]
+    set width [ord::microns_to_dbu $m7_width]
+    set lo [ord::microns_to_dbu $x0]
+    set hi [ord::microns_to_dbu $x1]
+    set top [ord::microns_to_dbu $band_top]
+    set straps {}
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias $box
+            } elseif {[[$box getTechLayer] getName] eq "M7" && [$box getDX] == $width
+                      && [$box xMin] > $lo && [$box xMax] < $hi} {
+                lappend straps [list [$box xMin] [$box yMin] $swire]
+            }
+        }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    if {[llength $straps] < 2} {
+        error "pdn: [llength $straps] spine straps of $net_name found for the south band"
+    }
+    # New strap's left edge and the strap whose stacks it copies
+    set places {}
+    foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+        lappend places [list [expr {([lindex $left 0] + [lindex $right 0]) / 2}] $left]
+    }
+    lappend places [list [expr {([lindex $straps 0 0] + $lo) / 2}] [lindex $straps 0]]
+    lappend places [list [expr {([lindex $straps end 0] + $hi - $width) / 2}] [lindex $straps end]]
+    set copied 0
+    foreach place $places {
+        lassign $place x source
+        lassign $source source_x source_y swire
+        set shift [expr {$x - $source_x}]
+        set strap_top $top
+        foreach via $vias {
+            lassign [$via getViaXY] via_x via_y
+            if {$via_x < $source_x || $via_x > $source_x + $width || $via_y >= $top} continue
+            set master [$via getBlockVia]
+            if {$master eq "NULL" || $master eq ""} {
+                set master [$via getTechVia]
+            }
+            odb::dbSBox_create $swire $master [expr {$via_x + $shift}] $via_y STRIPE
+            set strap_top [expr {max($strap_top, [$via yMax])}]
+            incr copied
+        }
+        odb::dbSBox_create $swire $layer $x $source_y [expr {$x + $width}] $strap_top STRIPE
+    }
+    puts [format "pdn: %d %s straps below %.1f um with %d vias" [llength $places] $net_name \
+        [ord::dbu_to_microns $top] $copied]
+}
+
+foreach net {VDD VSS} {
+    add_band_straps $net $spine_x0 $spine_x1 $south_band_height
+}
+
+# --------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------
 
