@@ -67,6 +67,130 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # --------------------------------------------------------------
+# South band of the power grid
+# --------------------------------------------------------------
+
+# The rows along the south edge are the spine's farthest from a VSS bump,
+# so there the grid above M7 leaves their rails less of the drop, and
+# they take straps at half the run (specification, power plan, rail run):
+# one of each net midway between two spine straps and one in each edge
+# gap, over the rows below the band's top. The grid generator sets straps
+# over whole rows only, so each new strap copies its neighbour's wire and
+# via stacks, shifted across. The straps are set after global placement,
+# because the routability-driven placer reads the grid's blockages, and
+# each stands in the nearest gap between the south edge's pin runs, so
+# that the pins placed with the grid keep their access.
+proc south_edge_pins {clearance} {
+    set spans {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box yMin] > [ord::microns_to_dbu 1.0]} continue
+                lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+            }
+        }
+    }
+    return $spans
+}
+
+# Left edge nearest x, within reach, of a strap of the given width clear of
+# every span
+proc free_place {x width spans reach} {
+    set near {}
+    foreach span $spans {
+        if {[lindex $span 1] > $x - $reach && [lindex $span 0] < $x + $width + $reach} {
+            lappend near $span
+        }
+    }
+    set spans $near
+    for {set step 0} {$step <= $reach} {incr step} {
+        foreach candidate [list [expr {$x - $step}] [expr {$x + $step}]] {
+            set clear 1
+            foreach span $spans {
+                if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $candidate
+            }
+        }
+    }
+    error "place: no room for a south band strap within [ord::dbu_to_microns $reach] um of [ord::dbu_to_microns $x] um"
+}
+
+proc add_band_straps {net_name x0 x1 band_top spans} {
+    global m7_width
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M7]
+    set width [ord::microns_to_dbu $m7_width]
+    set lo [ord::microns_to_dbu $x0]
+    set hi [ord::microns_to_dbu $x1]
+    set top [ord::microns_to_dbu $band_top]
+    set straps {}
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias $box
+            } elseif {[[$box getTechLayer] getName] eq "M7" && [$box getDX] == $width
+                      && [$box xMin] > $lo && [$box xMax] < $hi} {
+                lappend straps [list [$box xMin] [$box yMin] $swire]
+            }
+        }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    if {[llength $straps] < 2} {
+        error "place: [llength $straps] spine straps of $net_name found for the south band"
+    }
+    # Each new strap's ideal left edge and the strap whose stacks it copies
+    set places {}
+    foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+        lappend places [list [expr {([lindex $left 0] + [lindex $right 0]) / 2}] $left]
+    }
+    lappend places [list [expr {([lindex $straps 0 0] + $lo) / 2}] [lindex $straps 0]]
+    lappend places [list [expr {([lindex $straps end 0] + $hi - $width) / 2}] [lindex $straps end]]
+    set copied 0
+    set moved 0
+    foreach place $places {
+        lassign $place ideal source
+        lassign $source source_x source_y swire
+        set x [free_place $ideal $width $spans [ord::microns_to_dbu 1.5]]
+        set moved [expr {max($moved, abs($x - $ideal))}]
+        set shift [expr {$x - $source_x}]
+        set strap_top $top
+        foreach via $vias {
+            lassign [$via getViaXY] via_x via_y
+            if {$via_x < $source_x || $via_x > $source_x + $width || $via_y >= $top} continue
+            set master [$via getBlockVia]
+            if {$master eq "NULL" || $master eq ""} {
+                set master [$via getTechVia]
+            }
+            odb::dbSBox_create $swire $master [expr {$via_x + $shift}] $via_y STRIPE
+            set strap_top [expr {max($strap_top, [$via yMax])}]
+            incr copied
+        }
+        odb::dbSBox_create $swire $layer $x $source_y [expr {$x + $width}] $strap_top STRIPE
+    }
+    puts [format "place: %d %s straps below %.1f um with %d vias, at most %.3f um from midway" \
+        [llength $places] $net_name [ord::dbu_to_microns $top] $copied [ord::dbu_to_microns $moved]]
+}
+
+set spine_x0 $die_width
+set spine_x1 0.0
+foreach row [$block getRows] {
+    if {[regexp {_(west|east)$} [$row getName]]} continue
+    set box [$row getBBox]
+    set spine_x0 [expr {min($spine_x0, [ord::dbu_to_microns [$box xMin]])}]
+    set spine_x1 [expr {max($spine_x1, [ord::dbu_to_microns [$box xMax]])}]
+}
+set pin_spans [south_edge_pins [ord::microns_to_dbu $band_pin_clearance]]
+foreach net {VDD VSS} {
+    add_band_straps $net $spine_x0 $spine_x1 $south_band_height $pin_spans
+}
+
+# --------------------------------------------------------------
 # Port registers and row copies
 # --------------------------------------------------------------
 
