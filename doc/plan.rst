@@ -1030,8 +1030,12 @@ above M7, read 8 mV inside the band and 10.9 mV in its edge gap), so the rails m
 and at 11.5 uA/um (the highest 10.8 um window of any rail in the band) the longest run is
 6.2 um. Rows within 30 um of the south edge therefore take an M7 strap of each net midway
 between two spine straps and one in the middle of each edge gap, so that their run is 5.397 um
-and their ends lie 2.5 um beyond a strap. The grid generator sets straps over whole rows only,
-so the grid script copies each new strap's wire and via stacks from its neighbour. Elsewhere a
+and their ends lie about 2.5 um beyond a strap. The grid generator sets straps over whole rows
+only, so each new strap copies its neighbour's wire and via stacks. The place stage adds them
+right after global placement, since the routability-driven placer reads the grid's blockages
+(set with the grid, they moved 13 pins and the placement as a whole, whose global route then
+overflowed by 9,729 tracks), and stands each in the nearest gap between the south edge's pin
+runs, at least 0.1 um from any pin and at most 1.5 um from midway. Elsewhere a
 shorter run across the whole spine would block the M3 and M5 tracks of its buses, and runs
 longer than the table allows are checked by the drop analysis of the layout. The repeater rows, the densest rows of the top, get straps of their own on
 a shorter run, with both ends within 2.8 um of a strap of each net. The plain and texture
