@@ -120,61 +120,95 @@ proc free_place {x width spans reach} {
     error "place: no room for a south band strap within [ord::dbu_to_microns $reach] um of [ord::dbu_to_microns $x] um"
 }
 
-proc add_band_straps {net_name x0 x1 band_top spans} {
-    global m7_width
+proc add_band_straps {x0 x1 band_top spans} {
+    global m7_width m7_spacing
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer M7]
     set width [ord::microns_to_dbu $m7_width]
+    set pair [expr {2 * $width + [ord::microns_to_dbu $m7_spacing]}]
     set lo [ord::microns_to_dbu $x0]
     set hi [ord::microns_to_dbu $x1]
     set top [ord::microns_to_dbu $band_top]
-    set straps {}
-    set vias {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                lappend vias $box
-            } elseif {[[$box getTechLayer] getName] eq "M7" && [$box getDX] == $width
-                      && [$box xMin] > $lo && [$box xMax] < $hi} {
-                lappend straps [list [$box xMin] [$box yMin] $swire]
+    foreach net_name {VDD VSS} {
+        dict set straps $net_name {}
+        dict set vias $net_name {}
+        dict set patches $net_name {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    dict lappend vias $net_name $box
+                } elseif {[[$box getTechLayer] getName] eq "M7"} {
+                    if {[$box getDX] == $width && [$box xMin] > $lo && [$box xMax] < $hi} {
+                        dict lappend straps $net_name [list [$box xMin] [$box yMin] $swire]
+                    }
+                } elseif {[$box getDX] <= $width} {
+                    # Metal that the grid generator adds beside a via
+                    # stack, so that each layer's shapes join into rectangles
+                    dict lappend patches $net_name $box
+                }
             }
         }
+        dict set straps $net_name [lsort -integer -index 0 [dict get $straps $net_name]]
     }
-    set straps [lsort -integer -index 0 $straps]
-    if {[llength $straps] < 2} {
-        error "place: [llength $straps] spine straps of $net_name found for the south band"
+    # The spine's straps stand in pairs, VDD to the west
+    set power [dict get $straps VDD]
+    set ground [dict get $straps VSS]
+    if {[llength $power] < 2 || [llength $power] != [llength $ground]} {
+        error "place: [llength $power] VDD and [llength $ground] VSS spine straps found for the south band"
     }
-    # Each new strap's ideal left edge and the strap whose stacks it copies
+    foreach vdd $power vss $ground {
+        if {[lindex $vss 0] - [lindex $vdd 0] != $pair - $width} {
+            error "place: the spine straps at [ord::dbu_to_microns [lindex $vdd 0]] um are not a pair"
+        }
+    }
+    # Each new pair's ideal left edge and the pair whose stacks it copies,
+    # the VSS strap as far east of the VDD one as in the spine's pairs
     set places {}
-    foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
-        lappend places [list [expr {([lindex $left 0] + [lindex $right 0]) / 2}] $left]
+    foreach left [lrange $power 0 end-1] right [lrange $power 1 end] {
+        lappend places [list [expr {([lindex $left 0] + [lindex $right 0]) / 2}] [lindex $left 0]]
     }
-    lappend places [list [expr {([lindex $straps 0 0] + $lo) / 2}] [lindex $straps 0]]
-    lappend places [list [expr {([lindex $straps end 0] + $hi - $width) / 2}] [lindex $straps end]]
+    lappend places [list [expr {([lindex $power 0 0] + $lo) / 2}] [lindex $power 0 0]]
+    lappend places [list [expr {([lindex $power end 0] + $hi - $pair) / 2}] [lindex $power end 0]]
     set copied 0
+    set patched 0
     set moved 0
+    set spacing [expr {$pair - 2 * $width}]
     foreach place $places {
-        lassign $place ideal source
-        lassign $source source_x source_y swire
-        set x [free_place $ideal $width $spans [ord::microns_to_dbu 1.5]]
-        set moved [expr {max($moved, abs($x - $ideal))}]
-        set shift [expr {$x - $source_x}]
-        set strap_top $top
-        foreach via $vias {
-            lassign [$via getViaXY] via_x via_y
-            if {$via_x < $source_x || $via_x > $source_x + $width || $via_y >= $top} continue
-            set master [$via getBlockVia]
-            if {$master eq "NULL" || $master eq ""} {
-                set master [$via getTechVia]
+        lassign $place ideal source_x
+        foreach net_name {VDD VSS} offset [list 0 [expr {$pair - $width}]] {
+            # Each strap stands in a gap of its own, clear of the pins and
+            # of the band's straps set before it
+            set x [free_place [expr {$ideal + $offset}] $width $spans [ord::microns_to_dbu 3.0]]
+            lappend spans [list [expr {$x - $spacing}] [expr {$x + $width + $spacing}]]
+            set moved [expr {max($moved, abs($x - $ideal - $offset))}]
+            set from [expr {$source_x + $offset}]
+            set shift [expr {$x - $from}]
+            set source [lsearch -inline -integer -index 0 [dict get $straps $net_name] $from]
+            lassign $source - source_y swire
+            set strap_top $top
+            foreach via [dict get $vias $net_name] {
+                lassign [$via getViaXY] via_x via_y
+                if {$via_x < $from || $via_x > $from + $width || $via_y >= $top} continue
+                set master [$via getBlockVia]
+                if {$master eq "NULL" || $master eq ""} {
+                    set master [$via getTechVia]
+                }
+                odb::dbSBox_create $swire $master [expr {$via_x + $shift}] $via_y STRIPE
+                set strap_top [expr {max($strap_top, [$via yMax])}]
+                incr copied
             }
-            odb::dbSBox_create $swire $master [expr {$via_x + $shift}] $via_y STRIPE
-            set strap_top [expr {max($strap_top, [$via yMax])}]
-            incr copied
+            foreach patch [dict get $patches $net_name] {
+                if {[$patch xMin] < $from || [$patch xMax] > $from + $width || [$patch yMin] >= $top} continue
+                odb::dbSBox_create $swire [$patch getTechLayer] [expr {[$patch xMin] + $shift}] [$patch yMin] \
+                    [expr {[$patch xMax] + $shift}] [$patch yMax] [$patch getWireShapeType]
+                incr patched
+            }
+            odb::dbSBox_create $swire $layer [expr {$from + $shift}] $source_y \
+                [expr {$from + $shift + $width}] $strap_top STRIPE
         }
-        odb::dbSBox_create $swire $layer $x $source_y [expr {$x + $width}] $strap_top STRIPE
     }
-    puts [format "place: %d %s straps below %.1f um with %d vias, at most %.3f um from midway" \
-        [llength $places] $net_name [ord::dbu_to_microns $top] $copied [ord::dbu_to_microns $moved]]
+    puts [format "place: %d straps of each net below %.1f um with %d vias and %d patches, at most %.3f um from midway" \
+        [llength $places] [ord::dbu_to_microns $top] $copied $patched [ord::dbu_to_microns $moved]]
 }
 
 set spine_x0 $die_width
@@ -186,9 +220,7 @@ foreach row [$block getRows] {
     set spine_x1 [expr {max($spine_x1, [ord::dbu_to_microns [$box xMax]])}]
 }
 set pin_spans [south_edge_pins [ord::microns_to_dbu $band_pin_clearance]]
-foreach net {VDD VSS} {
-    add_band_straps $net $spine_x0 $spine_x1 $south_band_height $pin_spans
-}
+add_band_straps $spine_x0 $spine_x1 $south_band_height $pin_spans
 
 # --------------------------------------------------------------
 # Port registers and row copies

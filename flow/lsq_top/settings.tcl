@@ -80,7 +80,7 @@ set repeater_strap_gap   2.7
 # and one in each edge gap (specification, power plan, rail run), each
 # this far from the south edge's pins
 set south_band_height    30.0
-set band_pin_clearance   0.1
+set band_pin_clearance   0.05
 
 # M8 and M9, supply only
 set m8_width             1.6
