@@ -1034,8 +1034,10 @@ and their ends lie about 2.5 um beyond a strap. The grid generator sets straps o
 only, so each new strap copies its neighbour's wire and via stacks. The place stage adds them
 right after global placement, since the routability-driven placer reads the grid's blockages
 (set with the grid, they moved 13 pins and the placement as a whole, whose global route then
-overflowed by 9,729 tracks), and stands each in the nearest gap between the south edge's pin
-runs, at least 0.1 um from any pin and at most 1.5 um from midway. Elsewhere a
+overflowed by 9,729 tracks), and stands each strap in the nearest gap between the south edge's
+pin runs, at least 0.05 um from any pin and the pair spacing from the band's other straps (at
+most 2.1 um from midway). With the stacks, each strap copies the M5 and M6 patches that the grid
+generator sets beside a stack so that every layer's shapes join into rectangles. Elsewhere a
 shorter run across the whole spine would block the M3 and M5 tracks of its buses, and runs
 longer than the table allows are checked by the drop analysis of the layout. The repeater rows, the densest rows of the top, get straps of their own on
 a shorter run, with both ends within 2.8 um of a strap of each net. The plain and texture
