@@ -1000,10 +1000,6 @@ the whole run makes the bound pessimistic where the load is uneven.
      - 11.4
      - 8.9, ends 4
      - 5.229, ends 2.8
-   * - Spine, rows within 30 um of the south edge, with 8 mV above M7
-     - 11.5
-     - 6.2
-     - 5.397, ends 2.5
 
 The spine's straps keep 5 um from its edges, where every wire from a slice pin crosses into the
 spine and the stacked vias would block its M4 and M6 tracks, so its outer rails end about 5 um
@@ -1020,26 +1016,10 @@ legalization a cell that only serves or is only fed by a fence's members joins i
 stands within 3 um of the fence. In the layout that make builds (top-route-10), the rows just
 outside the fences are 50% to 72% full, partly with buffers of the spine's vertical buses,
 which cross the texture band and serve no member. The rows along the south edge hold the input
-ports' buffers, their hold delay cells and the leaf buffers of the port registers' clock three
-rows deep across the spine. They are the spine's farthest from a VSS bump: the bump column over
-the spine's western half has its VDD bump at the south row, and the nearest VSS bumps stand
-50 um east and 66 um north of the spine's south-western corner. There the grid above M7 takes
-about 8 mV, not the 4.5 mV of the table's other rows (a trial analysis of top-route-11 with
-the sign-off's instance powers and spine straps every 1.35 um, which leaves almost only the grid
-above M7, read 8 mV inside the band and 10.9 mV in its edge gap), so the rails may drop 6 mV,
-and at 11.5 uA/um (the highest 10.8 um window of any rail in the band) the longest run is
-6.2 um. Rows within 30 um of the south edge therefore take an M7 strap of each net midway
-between two spine straps and one in the middle of each edge gap, so that their run is 5.397 um
-and their ends lie about 2.5 um beyond a strap. The grid generator sets straps over whole rows
-only, so each new strap copies its neighbour's wire and via stacks. The place stage adds them
-right after global placement, since the routability-driven placer reads the grid's blockages
-(set with the grid, they moved 13 pins and the placement as a whole, whose global route then
-overflowed by 9,729 tracks), and stands each strap in the nearest gap between the south edge's
-pin runs, at least 0.05 um from any pin and the pair spacing from the band's other straps (at
-most 2.1 um from midway). With the stacks, each strap copies the M5 and M6 patches that the grid
-generator sets beside a stack so that every layer's shapes join into rectangles. Elsewhere a
-shorter run across the whole spine would block the M3 and M5 tracks of its buses, and runs
-longer than the table allows are checked by the drop analysis of the layout. The repeater rows, the densest rows of the top, get straps of their own on
+ports' buffers and hold delay cells three rows deep across the spine, and their VSS rails now
+have the level's worst drop. Runs longer than the table allows are checked there by the drop
+analysis of the layout, since a shorter run across the whole spine would block the M3 and M5
+tracks of its buses. The repeater rows, the densest rows of the top, get straps of their own on
 a shorter run, with both ends within 2.8 um of a strap of each net. The plain and texture
 channels hold no rows outside these blocks and carry no M7 straps.
 

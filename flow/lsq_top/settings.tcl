@@ -76,12 +76,6 @@ set spine_strap_gap      5.0
 set repeater_rail_run    5.4
 set repeater_strap_gap   2.7
 
-# Rows this far from the south edge take spine straps at half the run,
-# and one in each edge gap (specification, power plan, rail run), each
-# this far from the south edge's pins
-set south_band_height    30.0
-set band_pin_clearance   0.05
-
 # M8 and M9, supply only
 set m8_width             1.6
 set m8_pitch             5.4
