@@ -1017,7 +1017,11 @@ stands within 3 um of the fence. In the layout that make builds (top-route-10), 
 outside the fences are 50% to 72% full, partly with buffers of the spine's vertical buses,
 which cross the texture band and serve no member. The rows along the south edge hold the input
 ports' buffers and hold delay cells three rows deep across the spine, and their VSS rails now
-have the level's worst drop. Runs longer than the table allows are checked there by the drop
+have the level's worst drop. They are the spine's farthest from a VSS bump, and a trial
+analysis of top-route-11 put the grid above M7 at about 8 mV there, not the 4.5 mV allowed for
+above, so at their 11.5 uA/um their longest run is 6.2 um. Straps at half the run in the rows
+within 30 um of the south edge are not in the flow yet: the layout built with them stalled in
+its routed ECO (run record of the south band). Runs longer than the table allows are checked there by the drop
 analysis of the layout, since a shorter run across the whole spine would block the M3 and M5
 tracks of its buses. The repeater rows, the densest rows of the top, get straps of their own on
 a shorter run, with both ends within 2.8 um of a strap of each net. The plain and texture

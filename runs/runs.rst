@@ -120,6 +120,14 @@ top-f-levels     top        levels check           n/a              n/a         
 handoff-3        both       hand-off views         n/a              n/a          n/a       n/a         manifests at 3aa9bcb
 ci-11            both       CI dry run             -200.2 (route)   n/a          -28.6     3,236       passed in 1 h 35 min 25 s at
                                                                                                        768fee6, beside sign-off
+band-1           top        detailed route,        -287.0 (GR)      -171.91      -30.5     9,729       south band in the grid
+                            stopped                                                                    stage, placement changed
+band-2           top        detailed route         -238.0 (route)   -147.47      -24.4     n/a         1,827 router violations,
+                                                                                                       band's patches missing
+t9               top        clock tree, stopped    -166.0           -26.57       +0.9      n/a         earlier fill gate at the
+                                                                                                       tree, band-2's placement
+band-3           top        routed ECO, stopped    -160.9 (ECO)     -80.92       +4.1      7,356       route clean in 3 calls, ECO
+                                                                                                       1,417 violations
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-5 and
