@@ -131,8 +131,12 @@ band-3           top        routed ECO, stopped    -160.9 (ECO)     -80.92      
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-5 and
-top-whole-3, as the sign-off command's ``--record`` option writes them. The records of these
-runs are ``2026-12-24-first-trial.rst`` (through bench-2), ``2026-12-24-freeze.rst``
-(slice-place-4 to gatesim-2), ``2026-12-24-routing.rst`` (final-2 to bench-4),
-``2026-12-25-top-spine.rst`` (top-route-5 to top-layout-1), ``2026-12-25-top-closure.rst``
-(top-new-1 to top-levels-2) and ``2026-12-25-fences.rst`` (from top-trial-b).
+top-whole-3, as the sign-off command's ``--record`` option writes them. The run records are
+"First trial of both levels at full size" (through bench-2), "Entry count, RTL freeze and the
+first routed slice" (slice-place-4 to gatesim-2), "Slice timing closure and the top's first
+routed layout" (final-2 to bench-4), "Spine congestion of the top and its first clean route"
+(top-route-5 to top-layout-1), "Closure runs of the top: buses, ports, grid and audits"
+(top-new-1 to top-levels-2), "Texture fences, design rules on extracted wires and the top's
+audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top-flavour-t1)
+and "Straps at half the rail run in the top's south rows" (band-1 to band-3); the
+drop of both levels is in "Static drop of both levels at 1.25 times peak power".
