@@ -111,11 +111,14 @@ level routed clean in one call makes no further call, so the slice and top-route
 unchanged by it. A CI dry run of the band's commit routed the top's first call to the same 24
 violations, iteration by iteration, as the make run. The routed ECO of band-3 then stalled in
 the same rows with 1,417 violations, and its ECO stage passed the faulty database on, where the
-swap stage's extraction failed on the shorts.
+swap stage's extraction failed on the shorts. A trial (t10) ran band-3's ECO stage again by hand
+with the same further calls as the route stage: its first call read the same 1,417 violations,
+and the second and third left 1,416 each, so more calls do not close the routed ECO there.
 
 5 Open
 ======
 
 The south band is not in the flow, and the top's VSS drop stays at 2.1437% on top-route-11.
-Its routed ECO needs the same further calls as the route stage, or room in the order unit's
-rows, before the band's layout can be judged.
+The band's layout needs room for the routed ECO's hold buffers in the order unit's rows, where
+the ECO's route also proved marginal on top-route-10 and top-route-11 (run record of the SLVT
+twins), before it can be judged.

@@ -128,6 +128,8 @@ t9               top        clock tree, stopped    -166.0           -26.57      
                                                                                                        tree, band-2's placement
 band-3           top        routed ECO, stopped    -160.9 (ECO)     -80.92       +4.1      7,356       route clean in 3 calls, ECO
                                                                                                        1,417 violations
+t10              top        routed ECO, trial      n/a              n/a          n/a       n/a         band-3's ECO in 3 calls:
+                                                                                                       1,417, 1,416, 1,416
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-5 and
@@ -138,5 +140,5 @@ routed layout" (final-2 to bench-4), "Spine congestion of the top and its first 
 (top-route-5 to top-layout-1), "Closure runs of the top: buses, ports, grid and audits"
 (top-new-1 to top-levels-2), "Texture fences, design rules on extracted wires and the top's
 audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top-flavour-t1)
-and "Straps at half the rail run in the top's south rows" (band-1 to band-3); the
+and "Straps at half the rail run in the top's south rows" (band-1 to t10); the
 drop of both levels is in "Static drop of both levels at 1.25 times peak power".
