@@ -119,6 +119,9 @@ and the second and third left 1,416 each, so more calls do not close the routed 
 ======
 
 The south band is not in the flow, and the top's VSS drop stays at 2.1437% on top-route-11.
-The band's layout needs room for the routed ECO's hold buffers in the order unit's rows, where
+In the 20 um by 30 um of the order unit's rows around the stall (262 to 282 um by 132 to 162
+um), the routed ECO's database of band-3 holds 3,749 cells on 75.0% of the area, 198 of them
+hold delay cells, against 3,582 cells, 72.9% and 130 in top-route-11's. The band's layout
+needs room for the routed ECO's hold buffers in those rows, where
 the ECO's route also proved marginal on top-route-10 and top-route-11 (run record of the SLVT
 twins), before it can be judged.
