@@ -130,6 +130,9 @@ band-3           top        routed ECO, stopped    -160.9 (ECO)     -80.92      
                                                                                                        1,417 violations
 t10              top        routed ECO, trial      n/a              n/a          n/a       n/a         band-3's ECO in 3 calls:
                                                                                                        1,417, 1,416, 1,416
+ci-14            both       CI dry run             -200.2 (route)   n/a          -28.6     3,236       passed in 1 h 26 min 22 s at
+                                                                                                       9177adf, top's route as
+                                                                                                       top-route-11's, one call
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-5 and
@@ -140,5 +143,5 @@ routed layout" (final-2 to bench-4), "Spine congestion of the top and its first 
 (top-route-5 to top-layout-1), "Closure runs of the top: buses, ports, grid and audits"
 (top-new-1 to top-levels-2), "Texture fences, design rules on extracted wires and the top's
 audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top-flavour-t1)
-and "Straps at half the rail run in the top's south rows" (band-1 to t10); the
+and "Straps at half the rail run in the top's south rows" (band-1 to ci-14); the
 drop of both levels is in "Static drop of both levels at 1.25 times peak power".
