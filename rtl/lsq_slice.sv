@@ -167,6 +167,8 @@ module lsq_slice
   logic [ENTRY_BITS-1:0]                fwd_land_source;
   logic                                 writeback_request;
   logic                                 writeback_go;
+  logic                                 fill_write;
+  logic [ENTRY_BITS-1:0]                fill_write_entry;
   logic [DATA_BITS-1:0]                 stage_data;
   logic [ENTRY_BITS-1:0]                stage_entry;
   logic [GROUP_BITS-1:0]                stage_group;
@@ -225,8 +227,8 @@ module lsq_slice
     .mreq_entry           (mreq_entry),
     .dack_valid           (dack_valid),
     .dack_entry           (dack_entry),
-    .fill_valid           (fill_valid),
-    .fill_entry           (fill_entry),
+    .fill_valid           (fill_write),
+    .fill_entry           (fill_write_entry),
     .grant_valid          (grant_valid),
     .grant_staged         (grant_staged),
     .grant_entry          (grant_entry),
@@ -255,6 +257,7 @@ module lsq_slice
   lsq_slice_age u_age (
     .clk       (clk),
     .rst_n     (slice_rst_n),
+    .scan_en   (scan_en),
     .alloc_hit (alloc_hit),
     .valid     (valid),
     .age_row   (age_row)
@@ -299,6 +302,7 @@ module lsq_slice
   lsq_slice_select u_select (
     .clk                  (clk),
     .rst_n                (slice_rst_n),
+    .scan_en              (scan_en),
     .fwd_disable          (fwd_disable),
     .in_valid             (in_valid),
     .in_op                (in_op),
@@ -370,8 +374,8 @@ module lsq_slice
     .return_rdata (return_rdata),
     .fwd_land     (fwd_land),
     .fwd_land_load (fwd_land_load),
-    .fill_valid   (fill_valid),
-    .fill_entry   (fill_entry),
+    .fill_valid   (fill_write),
+    .fill_entry   (fill_write_entry),
     .writeback_go (writeback_go),
     .rdata_valid  (rdata_valid),
     .rdata_data   (rdata_data),
@@ -420,6 +424,7 @@ module lsq_slice
   lsq_slice_fence u_fence (
     .clk           (clk),
     .rst_n         (slice_rst_n),
+    .scan_en       (scan_en),
     .valid         (valid),
     .fence_pending (fence_pending),
     .barrier       (barrier),
@@ -433,6 +438,7 @@ module lsq_slice
   lsq_slice_free u_free (
     .clk         (clk),
     .rst_n       (slice_rst_n),
+    .scan_en     (scan_en),
     .free_now    (free_now),
     .alloc_valid (in_valid),
     .alloc_entry (in_entry),
@@ -476,6 +482,7 @@ module lsq_slice
   lsq_slice_sram_arb u_sram_arb (
     .clk               (clk),
     .rst_n             (slice_rst_n),
+    .scan_en           (scan_en),
     .alloc_write       (in_valid && (in_op == OP_STORE)),
     .alloc_entry       (in_entry),
     .alloc_data        (in_data),
@@ -494,6 +501,8 @@ module lsq_slice
     .stage_entry       (stage_entry),
     .stage_data        (stage_data),
     .writeback_go      (writeback_go),
+    .fill_write        (fill_write),
+    .fill_write_entry  (fill_write_entry),
     .bist_active       (bist_active),
     .bist_ce           (bist_ce),
     .bist_we           (bist_we),

@@ -342,7 +342,9 @@ module lsq_slice_entries
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -356,19 +358,22 @@ module lsq_slice_entries
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     alloc_valid |-> ((alloc_hit & ~valid) != '0));
-  a_grant_ready: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_grant_ready: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     (grant_valid && !grant_staged) |-> ((grant_hit & word_ready) != '0));
-  a_fill_sent: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_fill_sent: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     fill_valid |-> ((fill_hit & load_sent) != '0));
-  a_dack_drained: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_dack_drained: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     dack_last |-> ((dack_hit & store_drained) != '0));
-  a_release_done: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_release_done: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     release_valid |-> ((release_hit & fence_reported) != '0));
-  a_take_onehot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_take_onehot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     ((miss_take | drain_take) & ((miss_take | drain_take) - ENTRIES'(1))) == '0);
 
 endmodule

@@ -8,6 +8,7 @@ module lsq_slice_fence
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   input  logic [ENTRIES-1:0]                   valid,
   input  logic [ENTRIES-1:0]                   fence_pending,
@@ -34,6 +35,7 @@ module lsq_slice_fence
   lsq_slice_pick u_pick (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (fence_pending),
     .advance (1'b1),
     .any     (pick_any),

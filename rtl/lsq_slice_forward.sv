@@ -74,6 +74,7 @@ module lsq_slice_forward
   lsq_slice_pick u_backlog_pick (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (backlog & ~backlog_next),
     .advance (backlog_load),
     .any     (backlog_any),
@@ -222,7 +223,9 @@ module lsq_slice_forward
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -236,11 +239,14 @@ module lsq_slice_forward
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
-  a_staged_grant_window: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_staged_grant_window: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     staged_grant |-> (stage_valid && offer_last));
-  a_land_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_land_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     fwd_land |-> !stage_valid);
 
 endmodule

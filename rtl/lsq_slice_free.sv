@@ -8,6 +8,7 @@ module lsq_slice_free
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [ENTRIES-1:0]    free_now,
   input  logic                  alloc_valid,
   input  logic [ENTRY_BITS-1:0] alloc_entry,
@@ -23,6 +24,7 @@ module lsq_slice_free
   lsq_slice_pick u_pick (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (pending),
     .advance (1'b1),
     .any     (pick_any),
@@ -49,7 +51,9 @@ module lsq_slice_free
   // An entry is dispatched again only after its report
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -63,9 +67,12 @@ module lsq_slice_free
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
-  a_alloc_reported: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_alloc_reported: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     alloc_valid |-> !pending[alloc_entry]);
 
 endmodule

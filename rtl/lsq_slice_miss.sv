@@ -64,6 +64,7 @@ module lsq_slice_miss
   lsq_slice_pick u_miss_pick (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (miss_ready & ~miss_next),
     .advance (miss_load),
     .any     (miss_any),
@@ -74,6 +75,7 @@ module lsq_slice_miss
   lsq_slice_pick u_drain_pick (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .request (drain_ready & ~drain_next),
     .advance (drain_load),
     .any     (drain_any),
@@ -204,7 +206,9 @@ module lsq_slice_miss
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -218,9 +222,12 @@ module lsq_slice_miss
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
-  a_land_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_land_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     drain_land |-> !mreq_valid);
 
 endmodule

@@ -8,6 +8,7 @@ module lsq_slice_pick
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [ENTRIES-1:0]    request,
   input  logic                  advance,
   output logic                  any,
@@ -45,7 +46,9 @@ module lsq_slice_pick
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -59,9 +62,12 @@ module lsq_slice_pick
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
-  a_grant_onehot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_grant_onehot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     (grant & (grant - ENTRIES'(1))) == '0);
 
 endmodule

@@ -222,7 +222,9 @@ module lsq_slice_return
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -236,13 +238,16 @@ module lsq_slice_return
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
-  a_one_word: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_one_word: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     !(read_valid && staged_grant));
-  a_staged_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_staged_entry: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     staged_grant |-> (grant_entry == stage_entry));
-  a_fill_apart: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_fill_apart: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     !(fill_valid && grant_read));
 
 endmodule

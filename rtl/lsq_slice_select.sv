@@ -8,6 +8,7 @@ module lsq_slice_select
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             fwd_disable,
 
   input  logic                             in_valid,
@@ -66,7 +67,9 @@ module lsq_slice_select
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -80,11 +83,14 @@ module lsq_slice_select
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
-  a_source_onehot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_source_onehot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     resolve_valid |-> ((resolve_source & (resolve_source - ENTRIES'(1))) == '0));
-  a_source_found: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  a_source_found: assert property (@(posedge clk) disable iff (!rst_n || !checks_on || scan_en)
     (resolve_valid && (match_q != '0)) |-> (resolve_source != '0));
 
 endmodule

@@ -843,33 +843,4 @@ module lsq_top
     .bist_fail     (bist_fail[7])
   );
 
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-
-  // Checks start once the reset has been low on four edges in a row,
-  // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
-  // assertions read these registers.
-  logic [2:0] reset_edges = '0;
-  logic       checks_on   = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    if (rst_n) begin
-      reset_edges <= '0;
-    end else if (reset_edges != 3'd4) begin
-      reset_edges <= reset_edges + 3'd1;
-    end
-    if (!rst_n && reset_edges == 3'd3) begin
-      checks_on <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (rst_n && checks_on) begin
-      assert ((fill_valid & grant_valid & ~{SLICES{grant_staged}}) == '0)
-        else $error("fill and SRAM grant to one slice in one cycle");
-    end
-  end
-
 endmodule

@@ -149,7 +149,9 @@ module lsq_top_fence
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -163,10 +165,13 @@ module lsq_top_fence
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && checks_on && !scan_en) begin
       for (int s = 0; s < SLICES; s++) begin
         if (fdone_valid[s]) begin
           assert (!done_q[fdone_entry[s]][s])

@@ -227,6 +227,9 @@ module lsq_top_ingress
   assign slice_free  = free_any[hash];
   assign slice_index = free_index[hash];
 
+  // A BARRIER also waits until every top slot is free. ERROR and CFG_READ
+  // items of other groups live only in those slots, where no slice sees
+  // them, so the slices' fence reports cannot cover them.
   always_comb begin
     if (is_load || is_store) begin
       can_go = slice_free;
@@ -395,7 +398,9 @@ module lsq_top_ingress
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -409,10 +414,13 @@ module lsq_top_ingress
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && checks_on && !scan_en) begin
       if (fire && (is_load || is_store)) begin
         assert (free_q[hash][slice_index])
           else $error("entry %0d of slice %0d assigned while not free", slice_index, hash);

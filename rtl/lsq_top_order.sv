@@ -353,7 +353,29 @@ module lsq_top_order
 
   assign credit_ok   = credit_q != '0;
   assign starved     = starve_q == STARVE_BITS'(STARVE_LIMIT);
-  assign return_busy = fill_block | writeback_block_q;
+
+  // Fill hold of each slice
+  // A slice holds a fill that meets a grant read and writes it in its next
+  // cycle without one. This copy of the holds' state stops a grant only
+  // where the next fill would find the hold full.
+  logic [SLICES-1:0]                               fill_now_q;
+  logic [SLICES-1:0]                               grant_read_now;
+  logic [SLICES-1:0]                               fill_held_q;
+  logic [SLICES-1:0]                               fill_held_next;
+
+  assign grant_read_now = grant_valid_q & ~{SLICES{grant_staged_q}};
+  assign fill_held_next = (fill_held_q & grant_read_now) | (fill_held_q & fill_now_q) | (grant_read_now & fill_now_q);
+  assign return_busy    = (fill_block & fill_held_next) | writeback_block_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_now_q  <= '0;
+      fill_held_q <= '0;
+    end else begin
+      fill_now_q  <= fill_block;
+      fill_held_q <= fill_held_next;
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -891,7 +913,9 @@ module lsq_top_order
 
   // Checks start once the reset has been low on four edges in a row,
   // more than any run that the reset registers' random start state can
-  // give, so that no state before the reset is judged. Only the
+  // give, so that no state before the reset is judged. Shift mode loads
+  // the registers with states that the function never makes, so the
+  // checks stop at scan_en and wait for the next reset. Only the
   // assertions read these registers.
   logic [2:0] reset_edges = '0;
   logic       checks_on   = 1'b0;
@@ -905,16 +929,21 @@ module lsq_top_order
     if (!rst_n && reset_edges == 3'd3) begin
       checks_on <= 1'b1;
     end
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && checks_on && !scan_en) begin
       for (int s = 0; s < SLICES; s++) begin
         if (stage_win[s]) begin
           assert (head_valid_q[offer_group_q[s]] && head_q[offer_group_q[s]] == {1'b0, SLICE_BITS'(s), offer_entry_q[s]})
             else $error("staged grant of slice %0d entry %0d is not its group's head", s, offer_entry_q[s]);
         end
       end
+      assert ((fill_now_q & grant_read_now & fill_held_q) == '0)
+        else $error("fill and SRAM grant to a slice whose fill hold is full");
       assert ($onehot0(pop))
         else $error("more than one group popped");
       assert (missing_refill == '0)
