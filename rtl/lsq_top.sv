@@ -86,6 +86,7 @@ module lsq_top
   logic                               top_free_any;
   logic [TOP_BITS-1:0]                top_free_index;
   logic                               top_all_free;
+  logic [TOP_ITEMS-1:0]               top_busy;
   logic                               credits_full;
   logic                               credit_return;
   logic                               bist_request;
@@ -293,6 +294,7 @@ module lsq_top
     .free_any    (top_free_any),
     .free_index  (top_free_index),
     .all_free    (top_all_free),
+    .busy        (top_busy),
     .write_valid (top_write),
     .write_index (ingress_item[TOP_BITS-1:0]),
     .write_error (ingress_error),
@@ -311,14 +313,20 @@ module lsq_top
     .word_data   (top_word_data)
   );
 
-  lsq_top_fence u_fence (
+  lsq_top_fence #(
+    .TOP_ITEMS (TOP_ITEMS)
+  ) u_fence (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .alloc_valid    (fence_alloc),
+    .alloc_barrier  (ingress_op == OP_BARRIER),
     .alloc_entry    (ingress_entry),
     .alloc_group    (ingress_group),
     .alloc_tag      (ingress_tag),
+    .top_busy       (top_busy),
+    .top_grant      (top_grant),
+    .grant_entry    (grant_entry),
     .fdone_valid    (fdone_valid),
     .fdone_entry    (fdone_entry),
     .announce_valid (announce_valid),

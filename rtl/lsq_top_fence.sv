@@ -5,16 +5,24 @@
 
 module lsq_top_fence
   import lsq_pkg::*;
-(
+#(
+  parameter int TOP_ITEMS = 8
+) (
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
 
   // Fence allocation from the ingress register
   input  logic                               alloc_valid,
+  input  logic                               alloc_barrier,
   input  logic [ENTRY_BITS-1:0]              alloc_entry,
   input  logic [GROUP_BITS-1:0]              alloc_group,
   input  logic [TAG_BITS-1:0]                alloc_tag,
+
+  // Top items held and granted
+  input  logic [TOP_ITEMS-1:0]               top_busy,
+  input  logic                               top_grant,
+  input  logic [ENTRY_BITS-1:0]              grant_entry,
 
   // Slice done reports
   input  logic [SLICES-1:0]                  fdone_valid,
@@ -32,6 +40,8 @@ module lsq_top_fence
 );
 
   logic [ENTRIES-1:0][SLICES-1:0]            done_q;
+  logic [ENTRIES-1:0][TOP_ITEMS-1:0]         older_items_q;
+  logic [TOP_ITEMS-1:0]                      items_freed;
   logic [ENTRIES-1:0]                        announced_q;
   logic [ENTRIES-1:0][GROUP_BITS-1:0]        group_q;
   logic [ENTRIES-1:0][TAG_BITS-1:0]          tag_q;
@@ -83,9 +93,33 @@ module lsq_top_fence
     return below;
   endfunction
 
+  // A BARRIER also waits for the top items that are older than it. ERROR
+  // and CFG_READ items live only in the top, so no slice reports them. The
+  // items held at allocation are older, because the ingress register sends
+  // one access a cycle in order.
+  always_comb begin
+    for (int k = 0; k < TOP_ITEMS; k++) begin
+      items_freed[k] = top_grant && grant_entry == ENTRY_BITS'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_items_q <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (alloc_valid && alloc_entry == ENTRY_BITS'(e)) begin
+          older_items_q[e] <= alloc_barrier ? (top_busy & ~items_freed) : '0;
+        end else begin
+          older_items_q[e] <= older_items_q[e] & ~items_freed;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      complete[e] = done_q[e] == '1 && !announced_q[e];
+      complete[e] = done_q[e] == '1 && older_items_q[e] == '0 && !announced_q[e];
     end
     complete_lowest = complete & ~below_entries(complete);
     complete_index = '0;

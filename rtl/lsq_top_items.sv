@@ -18,6 +18,7 @@ module lsq_top_items
   output logic                       free_any,
   output logic [TOP_BITS-1:0]        free_index,
   output logic                       all_free,
+  output logic [TOP_ITEMS-1:0]       busy,
 
   // Contents from the ingress register
   input  logic                       write_valid,
@@ -56,6 +57,7 @@ module lsq_top_items
   assign free_lowest = free_q & (~free_q + TOP_ITEMS'(1));
   assign free_any    = free_q != '0;
   assign all_free    = free_q == '1;
+  assign busy        = ~free_q;
 
   always_comb begin
     free_index = '0;
