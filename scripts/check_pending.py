@@ -9,14 +9,26 @@ import sys
 from pathlib import Path
 
 
+# A row's figure is the first slack in picoseconds that its text gives.
+# The flow repeats to the picosecond at a pinned thread count, so the
+# tolerance only covers the rounding of the figures in the rows.
+TOLERANCE_PS = 0.5
+
+
 def read_pending(path):
-    keys = []
+    rows = {}
     for line in Path(path).read_text().splitlines():
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        keys.append(line.split()[0])
-    return keys
+        key, _, text = line.partition(" ")
+        rows[key] = text.strip()
+    return rows
+
+
+def row_figure(text):
+    match = re.search(r"(-?[0-9]+(?:\.[0-9]+)?) ps\b", text)
+    return float(match.group(1)) if match else None
 
 
 def read_summary(path):
@@ -34,20 +46,21 @@ def read_summary(path):
     return figures
 
 
-def listed(keys, level, check):
+def pending_row(rows, level, check):
     # The flow's own figure may stand under a key of its own, since the
     # sign-off's extraction can pass where the flow's estimate misses.
-    if f"{level}.flow_slack.{check}" in keys:
-        return True
-    for key in keys:
+    key = f"{level}.flow_slack.{check}"
+    if key in rows:
+        return key
+    for key in rows:
         parts = key.split(":")
         if parts[0] not in (level, "*") or len(parts) < 2:
             continue
         if parts[1] != "slack":
             continue
         if len(parts) == 2 or parts[2].startswith(check) or parts[2] == "*":
-            return True
-    return False
+            return key
+    return None
 
 
 def main():
@@ -55,7 +68,7 @@ def main():
         raise SystemExit("usage: check_pending.py LEVEL SUMMARY PENDING")
     level, summary, pending = sys.argv[1:]
     figures = read_summary(summary)
-    keys = read_pending(pending)
+    rows = read_pending(pending)
     failures = 0
 
     # Setup and hold at the last stage
@@ -63,11 +76,21 @@ def main():
         slack = figures[name]
         if slack >= 0:
             print(f"PASS  {level} {check} slack {slack:.1f} ps")
-        elif listed(keys, level, check):
-            print(f"OPEN  {level} {check} slack {slack:.1f} ps, listed as pending")
-        else:
+            continue
+        key = pending_row(rows, level, check)
+        if key is None:
             print(f"FAIL  {level} {check} slack {slack:.1f} ps, not in {pending}")
             failures += 1
+            continue
+        listed = row_figure(rows[key])
+        if listed is None:
+            print(f"FAIL  {level} {check} slack {slack:.1f} ps, row {key} gives no figure in ps")
+            failures += 1
+        elif slack < listed - TOLERANCE_PS:
+            print(f"FAIL  {level} {check} slack {slack:.1f} ps, worse than {listed:.1f} ps in row {key}")
+            failures += 1
+        else:
+            print(f"OPEN  {level} {check} slack {slack:.1f} ps, listed as pending at {listed:.1f} ps ({key})")
 
     sys.exit(1 if failures else 0)
 
