@@ -468,10 +468,13 @@ ci-route: ci-flow
 	python3 scripts/check_route.py $(level) $(BUILD)/$(level)/route.log signoff/pending;)
 
 # Scan shift and four-state reset simulations of both levels' last
-# netlists, outside CI
+# netlists, outside CI. Every simulation runs even after another has
+# failed.
 .PHONY: netlist-sims
 netlist-sims:
-	$(foreach level,$(LEVELS),$(MAKE) scan_shift reset_x LEVEL=$(level);)
+	@status=0; \
+	$(foreach level,$(LEVELS),$(MAKE) -k scan_shift reset_x LEVEL=$(level) || status=1;) \
+	exit $$status
 
 # Protocol models, outside CI
 model:
@@ -492,7 +495,7 @@ SIGNOFF_NETLIST  = $(call SIGNOFF_OUT,$(1))/layout/final.v
 SIGNOFF_SPEF     = $(call SIGNOFF_OUT,$(1))/parasitics/$(2).spef
 ROUTED_DB        = $(BUILD)/$(1)/final.odb
 
-.PHONY: signoff own-checks flat-timing slvt-share ir-margin check-routed check-ports clock-slew
+.PHONY: signoff own-checks flat-timing slvt-share ir-margin check-routed check-ports clock-slew signoff-sims
 
 signoff:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(foreach level,$(LEVELS),$(call SIGNOFF_OUT,$(level))) $(CHECK_OUT)
@@ -507,7 +510,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed or is listed as pending"
 
-own-checks: flat-timing slvt-share ir-margin check-routed check-ports clock-slew
+own-checks: flat-timing slvt-share ir-margin check-routed check-ports clock-slew signoff-sims
 
 # Flat timing of the top with every slice netlist and its parasitics, one
 # mode and corner in each session
@@ -531,6 +534,11 @@ flat-timing:
 	PENDING=signoff/pending $(RUN_PNR) scripts/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/flat_$(mode)_$(corner).log \
 	    || status=1;)) \
 	exit $$status
+
+# Scan shift and four-state reset simulations of the netlists that the
+# sign-off command judged
+signoff-sims:
+	$(MAKE) netlist-sims SLICE_NETLIST=$(call SIGNOFF_NETLIST,lsq_slice) TOP_NETLIST=$(call SIGNOFF_NETLIST,lsq_top)
 
 slvt-share:
 	@status=0; \
