@@ -356,24 +356,30 @@ module lsq_top_order
 
   // Fill hold of each slice
   // A slice holds a fill that meets a grant read and writes it in its next
-  // cycle without one. This copy of the holds' state stops a grant only
-  // where the next fill would find the hold full.
+  // cycle without one. This copy of the holds' state stops a grant where
+  // the next fill could find the hold full. The hold can be full in the
+  // grant's cycle only if it is full or takes a fill in this one, and that
+  // is registered a cycle ahead, which keeps the grant register's own
+  // outputs off the arbiter's path.
   logic [SLICES-1:0]                               fill_now_q;
   logic [SLICES-1:0]                               grant_read_now;
   logic [SLICES-1:0]                               fill_held_q;
   logic [SLICES-1:0]                               fill_held_next;
+  logic [SLICES-1:0]                               hold_busy_q;
 
   assign grant_read_now = grant_valid_q & ~{SLICES{grant_staged_q}};
   assign fill_held_next = (fill_held_q & grant_read_now) | (fill_held_q & fill_now_q) | (grant_read_now & fill_now_q);
-  assign return_busy    = (fill_block & fill_held_next) | writeback_block_q;
+  assign return_busy    = (fill_block & hold_busy_q) | writeback_block_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_now_q  <= '0;
       fill_held_q <= '0;
+      hold_busy_q <= '0;
     end else begin
       fill_now_q  <= fill_block;
       fill_held_q <= fill_held_next;
+      hold_busy_q <= fill_held_next | fill_block;
     end
   end
 
