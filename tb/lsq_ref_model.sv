@@ -306,6 +306,15 @@ package lsq_ref_model_pkg;
     // Fence state
     // ------------------------------------------------------------------------
 
+    function string kind_name(logic [1:0] kind);
+      case (kind)
+        RET_LOAD: return "LOAD";
+        RET_ACK:  return "ACK";
+        RET_CFG:  return "CFG";
+        default:  return "ERROR";
+      endcase
+    endfunction
+
     // True when the fence can not have completed yet, judged at the ports
     function bit fence_open(fence_t fence);
       if (strict_fence) begin
@@ -360,20 +369,14 @@ package lsq_ref_model_pkg;
         end
       end
 
-      if (fences[index].barrier) begin
-        foreach (loads[i]) begin
-          if (loads[i].seq < fence_seq) begin
-            fail($sformatf("BARRIER seq %0d acknowledged before older load seq %0d (group %0d) returned",
-                           fence_seq, loads[i].seq, loads[i].group));
-            return;
-          end
-        end
-        foreach (fences[i]) begin
-          if (fences[i].seq < fence_seq) begin
-            fail($sformatf("BARRIER seq %0d acknowledged before older fence seq %0d (group %0d)",
-                           fence_seq, fences[i].seq, fences[i].group));
-            return;
-          end
+      // Every older return in the fence's reach has left the port, because
+      // the port carries words in grant order
+      for (int g = 0; g < GROUPS; g++) begin
+        if ((fences[index].barrier || g == group) && expected[g].size() != 0 && expected[g][0].seq < fence_seq) begin
+          fail($sformatf("%s seq %0d group %0d acknowledged before the %s return of older seq %0d (group %0d)",
+                         fences[index].barrier ? "BARRIER" : "FENCE", fence_seq, group,
+                         kind_name(expected[g][0].kind), expected[g][0].seq, g));
+          return;
         end
       end
     endfunction
