@@ -18,8 +18,11 @@ module lsq_tb;
   localparam int LATENCY_TRIALS    = 100;
   localparam int MISS_LOADS        = 2400;
   localparam int MISS_WARMUP       = 8 * ENTRIES + 64;
-  localparam int GROUP_LOADS       = 1500;
-  localparam int GROUP_SKIP        = 100;
+  localparam int GROUP_LOADS       = 8000;
+  localparam int GROUP_SEEDS       = 10;
+  localparam int GROUP_WARMUP      = 1000;
+  localparam int GROUP_LATENCY     = 20;
+  localparam real GROUP_MIN_PCT    = 90.0;
   localparam int RANDOM_PHASES     = 5;
   localparam int PHASE_ACCESSES    = 500;
   localparam int HOT_PAIRS         = 150;
@@ -857,27 +860,81 @@ module lsq_tb;
   // ==========================================================================
   // Run: one group alone
   // ==========================================================================
-  task automatic run_group();
-    logic [GROUP_BITS-1:0] group;
-    longint                first;
-    longint                last;
 
-    set_return(100, 1'b0);
-    set_l1(20, 100, 1'b0, 0);
+  // Full loads of one group to random sectors, offered in every cycle. The
+  // stimulus is drawn one value per statement, so that every simulator
+  // gives a seed the same accesses.
+  task automatic group_seed_run(longint unsigned group_seed, output real percent);
+    logic [GROUP_BITS-1:0]  group;
+    logic [SECTOR_BITS-1:0] sector;
+    logic [ADDR_BITS-1:0]   addr;
+    word_t                  data;
+    logic [TAG_BITS-1:0]    tag;
+    bit                     taken;
+    longint                 first_offer;
+    longint                 last_offer;
+    longint                 window_start;
+    longint                 returns;
+
+    stimulus_state = mix64(group_seed ^ 64'h5151_0000);
+    if (stimulus_state == 0) stimulus_state = 1;
     group = random_group();
 
     return_edges.delete();
     measure_returns = 1'b1;
+    @(negedge core_clk);
+    request_free_time = $realtime;
+    first_offer       = edge_count;
     for (int i = 0; i < GROUP_LOADS; i++) begin
-      load(fresh_sector(), random_mask(), group);
+      sector = fresh_sector();
+      addr   = sector_addr(sector);
+      data   = random_word();
+      tag    = random_tag();
+      offer(OP_LOAD, addr, '1, data, group, tag, 0, taken);
     end
+    last_offer = edge_count - 1;
     wait_idle();
     measure_returns = 1'b0;
 
-    first = return_edges[GROUP_SKIP];
-    last  = return_edges[GROUP_LOADS - GROUP_SKIP - 1];
-    $display("FIGURE group_return_pct %0.2f",
-             100.0 * real'(GROUP_LOADS - 2 * GROUP_SKIP - 1) / real'(last - first));
+    // Returns per cycle from the end of the warm-up to the last offer
+    window_start = first_offer + GROUP_WARMUP;
+    returns      = 0;
+    foreach (return_edges[i]) begin
+      if (return_edges[i] >= window_start && return_edges[i] <= last_offer) begin
+        returns++;
+      end
+    end
+    percent = 100.0 * real'(returns) / real'(last_offer - window_start + 1);
+    $display("INFO group seed %0d: group %0d, %0d returns in %0d cycles from edge %0d, %0.2f%%", group_seed, group,
+             returns, last_offer - window_start + 1, window_start, percent);
+  endtask
+
+  // The figure is the lowest seed's. Seeds below the goal fail only after
+  // every seed has been measured, because a simulator may stop at the first
+  // error.
+  task automatic run_group();
+    longint unsigned first_seed;
+    real             percent [GROUP_SEEDS];
+    real             lowest;
+
+    set_return(100, 1'b0);
+    set_l1(GROUP_LATENCY, 100, 1'b0, 0);
+    first_seed = (seed - 1) * GROUP_SEEDS + 1;
+    lowest     = 100.0;
+    for (int i = 0; i < GROUP_SEEDS; i++) begin
+      group_seed_run(first_seed + i, percent[i]);
+      if (percent[i] < lowest) begin
+        lowest = percent[i];
+      end
+    end
+    $display("FIGURE group_return_pct %0.2f", lowest);
+
+    for (int i = 0; i < GROUP_SEEDS; i++) begin
+      if (percent[i] < GROUP_MIN_PCT) begin
+        fail($sformatf("group seed %0d returned %0.2f%% of cycles, below %0.1f%%", first_seed + i, percent[i],
+                       GROUP_MIN_PCT));
+      end
+    end
   endtask
 
   // ==========================================================================
