@@ -53,6 +53,15 @@ module lsq_tb;
   localparam int TEXTURE_STEPS     = 8;
   localparam int QUIET_CYCLES      = 16;
   localparam int PROBE_PATIENCE    = 16;
+  localparam int BARRIER_MIN_LOADS = 2;
+  localparam int BARRIER_MAX_LOADS = 10;
+  localparam int BARRIER_LATENCY   = 30;
+  localparam int BARRIER_LIMIT     = 600;
+  localparam int READY_EVERY       = 6;
+  localparam int READY_START       = 19;
+  localparam int READY_AFTER_BARRIER = 11;
+  localparam logic [GROUP_BITS-1:0] HELD_GROUP    = 6'd40;
+  localparam logic [GROUP_BITS-1:0] BARRIER_GROUP = 6'd50;
   localparam real INPUT_HOLD_NS    = 0.05;
 
   // ==========================================================================
@@ -180,6 +189,8 @@ module lsq_tb;
   bit              ret_ready_bursts = 1'b0;
   bit              ret_hold         = 1'b0;
   int unsigned     ret_burst_left   = 0;
+  int              ret_ready_every  = 0;
+  longint          ret_ready_from   = 0;
 
   // Handshake stability
   bit              ret_stalled      = 1'b0;
@@ -372,6 +383,8 @@ module lsq_tb;
   always @(negedge core_clk) begin
     if (ret_hold) begin
       ret_ready <= 1'b0;
+    end else if (ret_ready_every > 0) begin
+      ret_ready <= edge_count >= ret_ready_from && (edge_count - ret_ready_from) % ret_ready_every == 0;
     end else if (ret_burst_left > 0) begin
       ret_burst_left <= ret_burst_left - 1;
     end else begin
@@ -1621,6 +1634,178 @@ module lsq_tb;
   endtask
 
   // ==========================================================================
+  // Run: barrier order against top items
+  // ==========================================================================
+
+  // Edges at which the first return other than a LOAD of one group and the
+  // ACK of another transferred, or -1
+  task automatic watch_returns(logic [GROUP_BITS-1:0] item_group, logic [GROUP_BITS-1:0] ack_group,
+                               output longint item_edge, output longint ack_edge);
+    item_edge = -1;
+    ack_edge  = -1;
+    for (int cycle = 0; cycle < BARRIER_LIMIT && (item_edge < 0 || ack_edge < 0); cycle++) begin
+      @(posedge core_clk);
+      if (ret_valid && ret_ready && ret_group == item_group && ret_kind != RET_LOAD && item_edge < 0) begin
+        item_edge = edge_count;
+      end
+      if (ret_valid && ret_ready && ret_group == ack_group && ret_kind == RET_ACK && ack_edge < 0) begin
+        ack_edge = edge_count;
+      end
+    end
+  endtask
+
+  task automatic offer_load(int index, logic [GROUP_BITS-1:0] group, int patience, output bit taken);
+    logic [SECTOR_BITS-1:0] sector;
+    logic [ADDR_BITS-1:0]   addr;
+    word_t                  data;
+    logic [TAG_BITS-1:0]    tag;
+
+    sector = slice_sector(SLICE_BITS'(index % SLICES));
+    addr   = sector_addr(sector);
+    data   = random_word();
+    tag    = random_tag();
+    offer(OP_LOAD, addr, 32'h0000_00FF, data, group, tag, patience, taken);
+  endtask
+
+  task automatic offer_barrier(int patience, output bit taken);
+    logic [ADDR_BITS-1:0] addr;
+    word_t                data;
+    logic [TAG_BITS-1:0]  tag;
+
+    addr = sector_addr(fresh_sector());
+    data = random_word();
+    tag  = random_tag();
+    offer(OP_BARRIER, addr, '0, data, BARRIER_GROUP, tag, patience, taken);
+  endtask
+
+  // Loads that miss, one per slice, the last of the held group, then an
+  // unused opcode of that group and a BARRIER of another. The return port
+  // takes one word in six from a phase of the pattern on. The ERROR waits
+  // for the load ahead of it in its group, and the ACK must still follow it.
+  task automatic barrier_behind_error(int loads, int phase, output bit late);
+    logic [ADDR_BITS-1:0] addr;
+    word_t                data;
+    logic [TAG_BITS-1:0]  tag;
+    longint               first;
+    longint               item_edge;
+    longint               ack_edge;
+    bit                   taken;
+
+    ret_hold = 1'b1;
+    @(negedge core_clk);
+    fork
+      watch_returns(HELD_GROUP, BARRIER_GROUP, item_edge, ack_edge);
+      begin
+        for (int i = 0; i < loads; i++) begin
+          offer_load(i, i == loads - 1 ? HELD_GROUP : GROUP_BITS'(i), 0, taken);
+          if (i == 0) begin
+            first           = edge_count - 1;
+            ret_ready_from  = first + READY_START + phase;
+            ret_ready_every = READY_EVERY;
+            ret_hold        = 1'b0;
+          end
+        end
+        addr = sector_addr(fresh_sector());
+        data = random_word();
+        tag  = random_tag();
+        offer(3'd6, addr, random_mask(), data, HELD_GROUP, tag, 0, taken);
+        offer_barrier(0, taken);
+      end
+    join
+
+    late = 1'b0;
+    if (item_edge < 0 || ack_edge < 0) begin
+      fail($sformatf("%0d loads and an ERROR ahead of a BARRIER, phase %0d: ERROR at edge %0d, ACK at edge %0d of %0d",
+                     loads, phase, item_edge - first, ack_edge - first, BARRIER_LIMIT));
+    end else if (ack_edge < item_edge) begin
+      late = 1'b1;
+      fail($sformatf("%0d loads and an ERROR ahead of a BARRIER, phase %0d: ACK at edge %0d before the ERROR at edge %0d",
+                     loads, phase, ack_edge - first, item_edge - first));
+    end
+    ret_ready_every = 0;
+    wait_idle();
+  endtask
+
+  // A CFG_READ is taken from a quiet queue and its return held at the port
+  // while loads and a BARRIER of another group are taken behind it. The
+  // pattern starts as far behind the BARRIER as in the case above.
+  task automatic barrier_behind_cfg(int loads, int phase, output bit late);
+    logic [5:0]           registers [4] = '{CFG_ID, CFG_CTRL, CFG_BIST, 6'd21};
+    logic [ADDR_BITS-1:0] addr;
+    word_t                data;
+    logic [TAG_BITS-1:0]  tag;
+    longint               first;
+    longint               item_edge;
+    longint               ack_edge;
+    bit                   taken;
+
+    ret_hold = 1'b1;
+    @(negedge core_clk);
+    late = 1'b0;
+    fork
+      watch_returns(HELD_GROUP, BARRIER_GROUP, item_edge, ack_edge);
+      begin
+        addr = cfg_addr(registers[loads % 4]);
+        data = random_word();
+        tag  = random_tag();
+        offer(OP_CFG_READ, addr, random_mask(), data, HELD_GROUP, tag, 0, taken);
+        first = edge_count - 1;
+        for (int i = 0; i < loads && taken; i++) begin
+          offer_load(i, GROUP_BITS'(i), BARRIER_LIMIT, taken);
+        end
+        if (taken) begin
+          offer_barrier(BARRIER_LIMIT, taken);
+        end
+        if (!taken) begin
+          fail($sformatf("request port closed for %0d cycles while a CFG_READ return waited at the port",
+                         BARRIER_LIMIT));
+        end
+        ret_ready_from  = edge_count - 1 + READY_AFTER_BARRIER + phase;
+        ret_ready_every = READY_EVERY;
+        ret_hold        = 1'b0;
+      end
+    join
+
+    if (item_edge < 0 || ack_edge < 0) begin
+      fail($sformatf("CFG_READ, %0d loads and a BARRIER, phase %0d: CFG return at edge %0d, ACK at edge %0d of %0d",
+                     loads, phase, item_edge - first, ack_edge - first, BARRIER_LIMIT));
+    end else if (ack_edge < item_edge) begin
+      late = 1'b1;
+      fail($sformatf("CFG_READ, %0d loads and a BARRIER, phase %0d: ACK at edge %0d before the CFG return at edge %0d",
+                     loads, phase, ack_edge - first, item_edge - first));
+    end
+    ret_ready_every = 0;
+    wait_idle();
+  endtask
+
+  task automatic run_barrier_order();
+    int cases;
+    int error_late;
+    int cfg_late;
+    bit late;
+
+    set_return(100, 1'b0);
+    set_l1(BARRIER_LATENCY, 100, 1'b0, 0);
+    model.strict_fence = 1'b0;
+    cases      = 0;
+    error_late = 0;
+    cfg_late   = 0;
+    for (int loads = BARRIER_MIN_LOADS; loads <= BARRIER_MAX_LOADS; loads++) begin
+      for (int phase = 0; phase < READY_EVERY; phase++) begin
+        barrier_behind_error(loads, phase, late);
+        error_late += late;
+        barrier_behind_cfg(loads, phase, late);
+        cfg_late += late;
+        cases++;
+      end
+    end
+    $display("INFO barrier order: ACK ahead of the ERROR in %0d of %0d cases, ahead of the CFG return in %0d of %0d",
+             error_late, cases, cfg_late, cases);
+    set_l1(12, 100, 1'b0, 0);
+    set_return(100, 1'b0);
+  endtask
+
+  // ==========================================================================
   // Run: entry allocation
   // ==========================================================================
   function automatic void check_link_id(bit write, logic [SECTOR_BITS-1:0] sector, logic [SLICE_BITS-1:0] slice,
@@ -2590,6 +2775,7 @@ module lsq_tb;
       "reset_short":   run_reset_short();
       "reset_texture": run_reset_texture();
       "entries":       run_entries();
+      "barrier_order": run_barrier_order();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
