@@ -34,6 +34,7 @@ module lsq_l1_model
   bit              ready_bursts = 1'b0;
   int unsigned     gap_pct      = 0;
   bit              hold_ready   = 1'b0;
+  bit              hold_fills   = 1'b0;
   longint unsigned memory_seed  = 64'h1;
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
 
@@ -165,7 +166,7 @@ module lsq_l1_model
           shown_index = i;
         end
       end
-      if (rst_n && responses.size() != 0 && responses[shown_index].due <= cycle &&
+      if (rst_n && !hold_fills && responses.size() != 0 && responses[shown_index].due <= cycle &&
           (next_random() % 100) >= gap_pct) begin
         rsp_valid_q = 1'b1;
         shown_fills = fill_count;

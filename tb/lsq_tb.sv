@@ -62,13 +62,17 @@ module lsq_tb;
   localparam int READY_AFTER_BARRIER = 11;
   localparam logic [GROUP_BITS-1:0] HELD_GROUP    = 6'd40;
   localparam logic [GROUP_BITS-1:0] BARRIER_GROUP = 6'd50;
+  localparam int SHIFT_ROUNDS      = 8;
+  localparam int SHIFT_CYCLES      = 60;
+  localparam real SHIFT_PERIOD_NS  = 10.0;
+  localparam real FAB_PERIOD_NS    = 1.0;
   localparam real INPUT_HOLD_NS    = 0.05;
 
   // ==========================================================================
   // Clocks, reset and ports
   // ==========================================================================
   real                        core_period_ns = 0.8333;
-  real                        fab_period_ns  = 1.0;
+  real                        fab_period_ns  = FAB_PERIOD_NS;
 
   logic                       core_clk       = 1'b0;
   logic                       fab_clk        = 1'b0;
@@ -192,6 +196,10 @@ module lsq_tb;
   int              ret_ready_every  = 0;
   longint          ret_ready_from   = 0;
 
+  // Shift mode loses the queue's state, so the ports are not judged from
+  // scan_en high until core_rst_n has been applied
+  bit              state_lost       = 1'b0;
+
   // Handshake stability
   bit              ret_stalled      = 1'b0;
   logic [DATA_BITS+GROUP_BITS+TAG_BITS+1:0] ret_saved = '0;
@@ -202,6 +210,7 @@ module lsq_tb;
   logic [TEX_BITS-1:0] tex_older    = '0;
   logic [TEX_BITS-1:0] tex_newer    = '0;
   longint unsigned tex_beats        = 0;
+  int unsigned     tex_run          = 0;
   realtime         fab_rise_time    = 0.0;
   realtime         tex_change_times [$];
   realtime         core_rise_time   = 0.0;
@@ -346,12 +355,19 @@ module lsq_tb;
     end
   end
 
+  // The history starts again after shift mode
   always @(posedge fab_clk) begin
-    if (fab_edge_count >= 2 && tex_out !== tex_older) begin
+    if (scan_en) begin
+      tex_run = 0;
+    end
+    if (tex_run >= 2 && tex_out !== tex_older) begin
       fail($sformatf("tex_out differs from tex_in two fab_clk edges earlier (fab edge %0d)", fab_edge_count));
     end
-    if (fab_edge_count >= 2) begin
+    if (tex_run >= 2) begin
       tex_beats++;
+    end
+    if (!scan_en && tex_run < 2) begin
+      tex_run++;
     end
     tex_older = tex_newer;
     tex_newer = tex_in;
@@ -368,7 +384,7 @@ module lsq_tb;
 
   always @(negedge fab_clk) begin
     foreach (tex_change_times[i]) begin
-      if (fab_edge_count >= 2 && tex_change_times[i] != fab_rise_time) begin
+      if (tex_run >= 2 && tex_change_times[i] != fab_rise_time) begin
         fail($sformatf("tex_out changed at %0t, off the fab_clk rising edge at %0t", tex_change_times[i],
                        fab_rise_time));
         break;
@@ -427,12 +443,13 @@ module lsq_tb;
 
     if (!core_rst_n) begin
       reset_low_edges++;
+      state_lost = 1'b0;
       if (reset_low_edges >= 5) begin
         check_ports_idle($sformatf("reset edge %0d", reset_low_edges));
       end
       ret_stalled = 1'b0;
       l1_stalled  = 1'b0;
-    end else begin
+    end else if (!state_lost) begin
 
       // First edge after a reset: whatever was in flight is gone
       if (reset_low_edges > 0) begin
@@ -2716,6 +2733,102 @@ module lsq_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Shift mode in mid-traffic
+  // --------------------------------------------------------------------------
+
+  // The ports go quiet for two cycles, both clocks slow to 100 MHz and the
+  // chains shift random data. scan_en falls together with core_rst_n, so
+  // that no functional edge sees the state that shift mode left.
+  task automatic shift_and_reset(int cycles);
+    real functional_period_ns;
+
+    ret_hold        = 1'b1;
+    u_l1.hold_ready = 1'b1;
+    u_l1.hold_fills = 1'b1;
+    do begin
+      @(negedge core_clk);
+      #(INPUT_HOLD_NS);
+    end while (ret_ready || l1_req_ready || l1_rsp_valid);
+    repeat (2) @(posedge core_clk);
+
+    // A period is changed just after an edge, so that the clocks take it
+    // from their next half cycle on
+    #(INPUT_HOLD_NS);
+    functional_period_ns = core_period_ns;
+    core_period_ns       = SHIFT_PERIOD_NS;
+    fab_period_ns        = SHIFT_PERIOD_NS;
+    @(negedge core_clk);
+    scan_en    = 1'b1;
+    state_lost = 1'b1;
+    $display("INFO shift mode from %0t for %0d cycles of %0.1f ns", $time, cycles, core_period_ns);
+    for (int i = 0; i < cycles; i++) begin
+      scan_in = TOP_SCAN_CHAINS'({xorshift(stimulus_state), xorshift(stimulus_state)});
+      @(negedge core_clk);
+    end
+
+    // Functional mode behind the shortest reset
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    core_rst_n = 1'b0;
+    #(INPUT_HOLD_NS);
+    core_period_ns = functional_period_ns;
+    fab_period_ns  = FAB_PERIOD_NS;
+    repeat (RESET_MIN_CYCLES) @(posedge core_clk);
+    #(core_period_ns / 2.0);
+    core_rst_n      = 1'b1;
+    ret_hold        = 1'b0;
+    u_l1.hold_ready = 1'b0;
+    u_l1.hold_fills = 1'b0;
+  endtask
+
+  // Traffic at the full port rate stops with accesses in flight, and the
+  // queue must come out of the reset empty and then carry traffic with
+  // random stalls
+  task automatic run_shift_reset();
+    for (int round = 0; round < SHIFT_ROUNDS; round++) begin
+      set_return(100, 1'b0);
+      set_l1(2 + urand(40), 100, 1'b0, 0);
+      make_pools(2 + urand(7), urand(3) == 0 ? GROUPS : 1 + urand(4));
+      idle_pct       = 0;
+      withdraw_pct   = 0;
+      allow_cfg      = 1'b1;
+      fence_weight   = 45;
+      barrier_weight = 20;
+
+      start_traffic();
+      wait_cycles(100 + urand(200));
+      stop_traffic();
+      $display("INFO shift round %0d from edge %0d, %0d returns and %0d stores outstanding", round, edge_count,
+               model.pending_returns, model.stores.size());
+      shift_and_reset(SHIFT_CYCLES);
+
+      expect_quiet(QUIET_CYCLES);
+      cfg_read(CFG_CTRL);
+      cfg_read(CFG_BIST);
+      probe_free_entries(SLICE_BITS'(urand(SLICES)));
+
+      case (urand(3))
+        0:       set_return(100, 1'b0);
+        1:       set_return(75, 1'b0);
+        default: set_return(50, 1'b1);
+      endcase
+      case (urand(3))
+        0:       set_l1(2 + urand(120), 100, 1'b0, 0);
+        1:       set_l1(2 + urand(120), 70, 1'b0, 30);
+        default: set_l1(2 + urand(40), 50, 1'b1, 60);
+      endcase
+      idle_pct = urand(2) == 0 ? 0 : urand(30);
+      start_traffic();
+      wait_cycles(200 + urand(200));
+      stop_traffic();
+      wait_idle();
+    end
+    default_traffic();
+    set_l1(12, 100, 1'b0, 0);
+    set_return(100, 1'b0);
+  endtask
+
   // ==========================================================================
   // End of run
   // ==========================================================================
@@ -2776,6 +2889,7 @@ module lsq_tb;
       "reset_texture": run_reset_texture();
       "entries":       run_entries();
       "barrier_order": run_barrier_order();
+      "shift_reset":   run_shift_reset();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
