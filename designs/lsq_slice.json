@@ -83,17 +83,17 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=forwarding +seed=1",
-      "+test=latency +seed=1",
-      "+test=miss +seed=1",
+      "+test=miss,latency +seed=1",
       "+test=group +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=directed +seed=1",
-      "+test=bist +seed=1",
+      "+test=directed,bist +seed=1",
       "+test=bist_fault +sram_fault +seed=1",
       "+test=reset_traffic,reset_first,reset_short,reset_texture +seed=1",
-      "+test=entries +seed=1"
+      "+test=entries +seed=1",
+      "+test=barrier_order +seed=1",
+      "+test=shift_reset +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
