@@ -131,11 +131,6 @@ report_stage cts_tree
 # Repair
 # --------------------------------------------------------------
 
-# A level may repair hold here with a margin of its own, for the wires
-# that detailed routing adds to the placement estimate.
-if {[info exists cts_hold_margin]} {
-    set hold_margin $cts_hold_margin
-}
 repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
 repair_hold

@@ -133,13 +133,6 @@ set setup_margin         0.0
 # 6 ps worse than the level alone, so the top repairs hold to 10 ps.
 set hold_margin          10.0
 
-# Hold repaired to 10 ps on the placement estimate read 17.5 ps worse on
-# the extracted wires after detailed routing, and the routed ECO's 3,232
-# hold buffers then stalled its incremental route (21,381 violations,
-# most in the port rows along the south and north edges). The tree stage therefore repairs hold to 30 ps, so
-# that the routed ECO has little left to add.
-set cts_hold_margin      30.0
-
 # The ports' inputs may change as soon as the clock reaches the mean
 # register (minimum input delay 0), while the port registers read the
 # late side of a tree of about 420 ps at SS. Each of some 900 input bits
