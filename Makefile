@@ -162,7 +162,7 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb $($(1)_VIEWS) flow/common/route.t
 	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb $($(1)_VIEWS) flow/common/eco.tcl flow/$(1)/settings.tcl \
-                       $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
+                       $(wildcard flow/$(1)/eco_settings.tcl) $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
 	$$(call stamp,$(call cell_libs,SS) $(call cell_libs,FF) $(DONT_USE))
 
 # The swap stage writes only a list of cells and their faster twins,

@@ -7,6 +7,9 @@ source flow/common/stage.tcl
 
 load_stage route
 set block [ord::get_db_block]
+if {[file exists flow/$design_level/eco_settings.tcl]} {
+    source flow/$design_level/eco_settings.tcl
+}
 
 # A level whose route has faults gets no repair, which would only route
 # the same overflow again, and its shorts stop the extraction. A level
@@ -169,6 +172,15 @@ foreach name $trimmed_nets {
         dict set changed $name $net
     }
 }
+# A level may route every net again from the guides, where its new cells
+# crowd rows that the incremental route cannot clear.
+if {[info exists eco_route_all] && $eco_route_all} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
 dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -177,10 +189,21 @@ dict for {name net} $changed {
 puts "eco: [dict size $changed] nets routed again"
 route_globally -end_incremental
 
-detailed_route -output_drc $build_dir/eco_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -verbose 1
+# Up to three router calls while each leaves fewer violations, as in the
+# route stage
+set left -1
+for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $build_dir/eco_drc.rpt \
+        -droute_end_iter $route_iterations \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -verbose 1
+    set channel [open $build_dir/eco_drc.rpt]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    puts "eco: call $call leaves $count violations"
+    if {$count == 0 || ($left >= 0 && $count >= $left)} break
+    set left $count
+}
 check_placement -verbose
 global_connect
 

@@ -11,6 +11,18 @@
 # buffers, and the spine's global route has no room for new wires.
 
 # --------------------------------------------------------------
+# Routed hold repair
+# --------------------------------------------------------------
+
+# Hold repaired on the placement estimate reads about 18 ps worse on the
+# extracted wires, and the routed ECO adds some 3,000 hold buffers. The
+# incremental route of the nets that they touch did not converge in the
+# port rows (top-route-12: 49,761 violations, 21,381 after 8 rounds), so
+# every net is routed again from the updated global route, as in the
+# route stage, which closed on the same rows.
+set eco_route_all        1
+
+# --------------------------------------------------------------
 # Faster flavour
 # --------------------------------------------------------------
 
