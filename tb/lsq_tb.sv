@@ -16,8 +16,8 @@ module lsq_tb;
   // ==========================================================================
   localparam int FORWARD_PAIRS     = 1500;
   localparam int LATENCY_TRIALS    = 100;
-  localparam int MISS_LOADS        = 2400;
-  localparam int MISS_WARMUP       = 8 * ENTRIES + 64;
+  localparam int MISS_LOADS        = 20100;
+  localparam int MISS_WARMUP       = 1500;
   localparam int GROUP_LOADS       = 8000;
   localparam int GROUP_SEEDS       = 10;
   localparam int GROUP_WARMUP      = 1000;
@@ -869,21 +869,52 @@ module lsq_tb;
   // ==========================================================================
   // Run: all-miss loads
   // ==========================================================================
+  // The stimulus is drawn one value per statement, so that every simulator
+  // gives a seed the same accesses and the same figure
   task automatic run_miss();
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+    logic [GROUP_BITS-1:0]  group;
+    longint                 first_offer;
+    longint                 last_offer;
+    longint                 window_start;
+    longint                 accepts;
+    longint unsigned        reads_before;
+    real                    percent;
+
     set_return(100, 1'b0);
     set_l1(8 * ENTRIES, 100, 1'b0, 0);
+    reads_before = model.read_count;
 
     accept_edges.delete();
     measure_accepts = 1'b1;
+    @(negedge core_clk);
+    request_free_time = $realtime;
+    first_offer       = edge_count;
     for (int i = 0; i < MISS_LOADS; i++) begin
-      load(fresh_sector(), random_mask(), random_group());
+      sector = fresh_sector();
+      mask   = random_mask();
+      group  = random_group();
+      load(sector, mask, group);
     end
+    last_offer      = edge_count - 1;
     measure_accepts = 1'b0;
 
-    $display("FIGURE miss_accept_pct %0.2f", accept_percent(MISS_WARMUP));
+    // Sustained rate, from the end of the warm-up to the last offer
+    window_start = first_offer + MISS_WARMUP;
+    accepts      = 0;
+    foreach (accept_edges[i]) begin
+      if (accept_edges[i] >= window_start && accept_edges[i] <= last_offer) begin
+        accepts++;
+      end
+    end
+    percent = 100.0 * real'(accepts) / real'(last_offer - window_start + 1);
+    $display("INFO miss window: %0d loads accepted in %0d cycles from edge %0d", accepts,
+             last_offer - window_start + 1, window_start);
+    $display("FIGURE miss_accept_pct %0.2f", percent);
     wait_idle();
-    if (model.read_count != MISS_LOADS) begin
-      fail($sformatf("%0d loads to distinct sectors sent %0d L1 reads", MISS_LOADS, model.read_count));
+    if (model.read_count - reads_before != MISS_LOADS) begin
+      fail($sformatf("%0d loads to distinct sectors sent %0d L1 reads", MISS_LOADS, model.read_count - reads_before));
     end
   endtask
 
