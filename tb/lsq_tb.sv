@@ -799,21 +799,37 @@ module lsq_tb;
   // ==========================================================================
   // Run: forwarding workload
   // ==========================================================================
+
+  // A fresh sector in a slice outside the used set
+  function automatic logic [SECTOR_BITS-1:0] unused_slice_sector(logic [SLICES-1:0] used);
+    logic [SLICE_BITS-1:0] free [$];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!used[slice]) begin
+        free.push_back(SLICE_BITS'(slice));
+      end
+    end
+    return slice_sector(free[urand(free.size())]);
+  endfunction
+
   task automatic run_forwarding();
     logic [SECTOR_BITS-1:0] stream_sector [4];
     logic [MASK_BITS-1:0]   stream_load [4];
     logic [MASK_BITS-1:0]   store_mask;
     logic [MASK_BITS-1:0]   load_mask;
+    logic [SLICES-1:0]      slices_used;
     int                     stream;
 
     set_return(100, 1'b0);
     set_l1(8 * ENTRIES, 100, 1'b0, 0);
 
     // Four streams, revisited every eight cycles, so each store meets the
-    // load of its stream that is still on its way back
+    // load of its stream that is still on its way back. Each stream keeps
+    // to a slice of its own.
+    slices_used = '0;
     for (int i = 0; i < 4; i++) begin
-      stream_sector[i] = fresh_sector();
+      stream_sector[i] = unused_slice_sector(slices_used);
       stream_load[i]   = '1;
+      slices_used[slice_of(stream_sector[i])] = 1'b1;
     end
 
     accept_edges.delete();
@@ -821,7 +837,9 @@ module lsq_tb;
     for (int pair = 0; pair < FORWARD_PAIRS; pair++) begin
       stream = pair % 4;
       if (urand(16) == 0) begin
-        stream_sector[stream] = fresh_sector();
+        slices_used[slice_of(stream_sector[stream])] = 1'b0;
+        stream_sector[stream] = unused_slice_sector(slices_used);
+        slices_used[slice_of(stream_sector[stream])] = 1'b1;
       end
       store_mask = random_mask() | (stream_load[stream] & (32'h1 << urand(32)));
       if ((store_mask & stream_load[stream]) == '0) begin
