@@ -399,8 +399,7 @@ package lsq_ref_model_pkg;
     // ------------------------------------------------------------------------
 
     // First cycle a beat is shown on ret_valid
-    function void return_shown(logic [1:0] kind, logic [GROUP_BITS-1:0] group, logic [TAG_BITS-1:0] tag,
-                               longint cycle);
+    function void return_shown(logic [1:0] kind, logic [GROUP_BITS-1:0] group, logic [TAG_BITS-1:0] tag);
       expected_t head;
       if (expected[group].size() == 0) begin
         return;
@@ -415,16 +414,11 @@ package lsq_ref_model_pkg;
       if (head.full_order) begin
         check_cfg_order(head.seq);
       end
-      if (kind == RET_LOAD && measure_latency) begin
-        latency_samples++;
-        if (cycle - 1 - head.cycle > latency_max) begin
-          latency_max = cycle - 1 - head.cycle;
-        end
-      end
     endfunction
 
+    // The cycle is the transfer edge's
     function void return_taken(logic [1:0] kind, logic [GROUP_BITS-1:0] group, logic [TAG_BITS-1:0] tag,
-                               word_t data);
+                               word_t data, longint cycle);
       expected_t head;
       if (expected[group].size() == 0) begin
         fail($sformatf("unexpected return: kind %0d group %0d tag %0d, nothing outstanding in that group",
@@ -438,6 +432,13 @@ package lsq_ref_model_pkg;
       if (head.kind != kind || head.tag != tag || head.data !== data) begin
         fail($sformatf("return mismatch in group %0d (seq %0d): expected kind %0d tag %0d data %h, seen kind %0d tag %0d data %h",
                        group, head.seq, head.kind, head.tag, head.data, kind, tag, data));
+      end
+
+      if (head.kind == RET_LOAD && measure_latency) begin
+        latency_samples++;
+        if (cycle - head.cycle > latency_max) begin
+          latency_max = cycle - head.cycle;
+        end
       end
 
       if (head.kind == RET_LOAD) begin

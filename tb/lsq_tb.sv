@@ -500,10 +500,10 @@ module lsq_tb;
 
         // Return port
         if (ret_valid && !ret_stalled) begin
-          model.return_shown(ret_kind, ret_group, ret_tag, edge_count);
+          model.return_shown(ret_kind, ret_group, ret_tag);
         end
         if (ret_valid && ret_ready) begin
-          model.return_taken(ret_kind, ret_group, ret_tag, ret_data);
+          model.return_taken(ret_kind, ret_group, ret_tag, ret_data, edge_count);
           last_progress = edge_count;
           if (measure_returns) begin
             return_edges.push_back(edge_count);
@@ -863,9 +863,11 @@ module lsq_tb;
   task automatic run_latency();
     logic [SECTOR_BITS-1:0] sector;
     logic [MASK_BITS-1:0]   mask;
+    longint unsigned        reads_before;
 
     set_return(100, 1'b0);
     set_l1(8 * ENTRIES, 100, 1'b0, 0);
+    reads_before          = model.read_count;
     model.measure_latency = 1'b1;
 
     for (int trial = 0; trial < LATENCY_TRIALS; trial++) begin
@@ -879,8 +881,9 @@ module lsq_tb;
 
     model.measure_latency = 1'b0;
     $display("FIGURE fwd_latency_cycles %0d", model.latency_max);
-    if (model.read_count != 0) begin
-      $display("INFO %0d of %0d loads read the L1 instead of forwarding", model.read_count, LATENCY_TRIALS);
+    if (model.read_count != reads_before) begin
+      $display("INFO %0d of %0d loads read the L1 instead of forwarding", model.read_count - reads_before,
+               LATENCY_TRIALS);
     end
   endtask
 
