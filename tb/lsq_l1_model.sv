@@ -1,6 +1,6 @@
 // ============================================================================
 // lsq_l1_model.sv
-// L1 partner with stalls, latency and fill gaps
+// L1 partner with stalls, latency, fill gaps and reordering
 // ============================================================================
 
 module lsq_l1_model
@@ -35,6 +35,15 @@ module lsq_l1_model
   int unsigned     gap_pct      = 0;
   bit              hold_ready   = 1'b0;
   bit              hold_fills   = 1'b0;
+
+  // Scattered answers: each read waits latency plus up to spread cycles,
+  // the next fill is drawn from the due ones, burst_pct of the time from the
+  // last fill's slice, and fills pause now and then so that due ones gather
+  bit              scatter      = 1'b0;
+  int unsigned     spread       = 0;
+  int unsigned     burst_pct    = 0;
+  int unsigned     pause_pct    = 0;
+
   longint unsigned memory_seed  = 64'h1;
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
 
@@ -53,6 +62,8 @@ module lsq_l1_model
   int unsigned     burst_left   = 0;
   longint unsigned shown_fills  = 0;
   int              shown_index  = 0;
+  logic [SLICE_BITS-1:0] last_slice = '0;
+  int unsigned     pause_left   = 0;
 
   // The partner is reset with core_rst_n, asynchronously
   assign l1_req_ready = ready_q & rst_n;
@@ -125,7 +136,8 @@ module lsq_l1_model
             fail($sformatf("L1 read id %h reused before its fill", l1_req_id));
           end
           outstanding[l1_req_id] = 1'b1;
-          responses.push_back('{l1_req_id, cycle + longint'(latency), peek(l1_req_addr)});
+          responses.push_back('{l1_req_id, cycle + longint'(latency) + (spread > 0 ? longint'(next_random() % (spread + 1)) : 0),
+                                peek(l1_req_addr)});
           read_count++;
         end
       end
@@ -141,6 +153,52 @@ module lsq_l1_model
   // ==========================================================================
   // Drive ready and the next fill
   // ==========================================================================
+
+  // Index of the next fill among the due responses, or -1
+  function automatic int scattered_pick();
+    int  due_count;
+    int  same_count;
+    int  pick;
+    bit  from_same;
+
+    if (pause_left > 0) begin
+      pause_left--;
+      return -1;
+    end
+    if ((next_random() % 100) < pause_pct) begin
+      pause_left = 30 + int'(next_random() % 128);
+      return -1;
+    end
+    if ((next_random() % 100) < gap_pct) begin
+      return -1;
+    end
+
+    due_count  = 0;
+    same_count = 0;
+    foreach (responses[i]) begin
+      if (responses[i].due <= cycle) begin
+        due_count++;
+        if (responses[i].id[ENTRY_BITS +: SLICE_BITS] == last_slice) begin
+          same_count++;
+        end
+      end
+    end
+    if (due_count == 0) begin
+      return -1;
+    end
+    from_same = same_count != 0 && (next_random() % 100) < burst_pct;
+    pick      = int'(next_random() % (from_same ? same_count : due_count));
+    foreach (responses[i]) begin
+      if (responses[i].due <= cycle && (!from_same || responses[i].id[ENTRY_BITS +: SLICE_BITS] == last_slice)) begin
+        if (pick == 0) begin
+          return i;
+        end
+        pick--;
+      end
+    end
+    return -1;
+  endfunction
+
   always @(negedge clk) begin
     if (hold_ready) begin
       ready_q = 1'b0;
@@ -156,22 +214,31 @@ module lsq_l1_model
       rsp_valid_q = 1'b0;
     end
 
-    // The read due first is answered first, so reads accepted under a long
-    // latency are overtaken by later ones under a short latency. Payload is
-    // scrambled while no fill is shown.
+    // Outside scatter mode the read due first is answered first, so reads
+    // accepted under a long latency are overtaken by later ones under a
+    // short latency. Payload is scrambled while no fill is shown.
     if (!rsp_valid_q) begin
-      shown_index = 0;
-      foreach (responses[i]) begin
-        if (responses[i].due < responses[shown_index].due) begin
-          shown_index = i;
+      if (!rst_n || hold_fills) begin
+        shown_index = -1;
+      end else if (scatter) begin
+        shown_index = scattered_pick();
+      end else begin
+        shown_index = 0;
+        foreach (responses[i]) begin
+          if (responses[i].due < responses[shown_index].due) begin
+            shown_index = i;
+          end
+        end
+        if (responses.size() == 0 || responses[shown_index].due > cycle || (next_random() % 100) < gap_pct) begin
+          shown_index = -1;
         end
       end
-      if (rst_n && !hold_fills && responses.size() != 0 && responses[shown_index].due <= cycle &&
-          (next_random() % 100) >= gap_pct) begin
+      if (shown_index >= 0) begin
         rsp_valid_q = 1'b1;
         shown_fills = fill_count;
         l1_rsp_id   = responses[shown_index].id;
         l1_rsp_data = responses[shown_index].data;
+        last_slice  = l1_rsp_id[ENTRY_BITS +: SLICE_BITS];
       end else begin
         l1_rsp_id   = ID_BITS'(next_random());
         l1_rsp_data = {4{next_random()}};

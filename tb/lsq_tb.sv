@@ -684,6 +684,16 @@ module lsq_tb;
     u_l1.ready_pct    = pct;
     u_l1.ready_bursts = bursts;
     u_l1.gap_pct      = gap_pct;
+    u_l1.scatter      = 1'b0;
+    u_l1.spread       = 0;
+  endtask
+
+  // Random latency and order on top of the settings of set_l1
+  task automatic scatter_l1(int unsigned spread, int unsigned burst_pct, int unsigned pause_pct);
+    u_l1.scatter   = 1'b1;
+    u_l1.spread    = spread;
+    u_l1.burst_pct = burst_pct;
+    u_l1.pause_pct = pause_pct;
   endtask
 
   task automatic hold_l1(bit hold);
@@ -1026,13 +1036,17 @@ module lsq_tb;
     int unsigned ret_choice;
     int unsigned l1_choice;
     int unsigned latencies [5] = '{2, 9, 40, 120, 8 * ENTRIES};
+    int unsigned spreads [3] = '{12, 60, 250};
     int          bist_phase;
     int          heavy_phase;
+    int          scatter_first;
+    logic [SLICE_BITS-1:0] crowd_slices [2];
     longint      phase_start;
     longint      phase_accepts;
 
-    bist_phase  = 1 + urand(RANDOM_PHASES - 1);
-    heavy_phase = urand(RANDOM_PHASES);
+    bist_phase    = 1 + urand(RANDOM_PHASES - 1);
+    heavy_phase   = urand(RANDOM_PHASES);
+    scatter_first = urand(2);
     for (int phase = 0; phase < RANDOM_PHASES; phase++) begin
       ret_choice = urand(4);
       l1_choice  = urand(4);
@@ -1066,8 +1080,19 @@ module lsq_tb;
         fence_weight   = 150;
         barrier_weight = 50;
       end
-      $display("INFO phase %0d: return %0d%%, L1 latency %0d ready %0d%% gaps %0d%%, %0d sectors, %0d groups",
-               phase, ret_ready_pct, u_l1.latency, u_l1.ready_pct, u_l1.gap_pct, sector_pool.size(),
+
+      // Every other phase answers reads out of order, with bursts to a slice,
+      // and keeps its sectors in two slices so that fills there pile up
+      if ((phase + scatter_first) % 2 == 1) begin
+        scatter_l1(spreads[urand(3)], 90, 1);
+        crowd_slices[0] = SLICE_BITS'(urand(SLICES));
+        crowd_slices[1] = SLICE_BITS'(urand(SLICES));
+        foreach (sector_pool[i]) begin
+          sector_pool[i] = slice_sector(crowd_slices[i % 2]);
+        end
+      end
+      $display("INFO phase %0d: return %0d%%, L1 latency %0d spread %0d ready %0d%% gaps %0d%%, %0d sectors, %0d groups",
+               phase, ret_ready_pct, u_l1.latency, u_l1.spread, u_l1.ready_pct, u_l1.gap_pct, sector_pool.size(),
                group_pool.size());
 
       cfg_write(CFG_CTRL, 32'(phase % 2));
