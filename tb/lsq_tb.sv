@@ -60,6 +60,9 @@ module lsq_tb;
   localparam int READY_EVERY       = 6;
   localparam int READY_START       = 19;
   localparam int READY_AFTER_BARRIER = 11;
+  localparam int GRANT_SWEEP_BEFORE = 14;
+  localparam int GRANT_SWEEP_AFTER = 3;
+  localparam int GRANT_SWEEP_CFG   = 8;
   localparam logic [GROUP_BITS-1:0] HELD_GROUP    = 6'd40;
   localparam logic [GROUP_BITS-1:0] BARRIER_GROUP = 6'd50;
   localparam int SHIFT_ROUNDS      = 8;
@@ -1899,6 +1902,98 @@ module lsq_tb;
     set_return(100, 1'b0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // BARRIER allocated around an older item's grant
+  // --------------------------------------------------------------------------
+
+  // Return edge of the first ERROR of a group, or -1
+  task automatic watch_error(logic [GROUP_BITS-1:0] group, output longint error_edge);
+    error_edge = -1;
+    for (int cycle = 0; cycle < BARRIER_LIMIT && error_edge < 0; cycle++) begin
+      @(posedge core_clk);
+      if (ret_valid && ret_ready && ret_group == group && ret_kind == RET_ERROR) begin
+        error_edge = edge_count;
+      end
+    end
+  endtask
+
+  // A missed load and an unused opcode of the held group, and a BARRIER
+  // offered distance cycles after the load, with an unused opcode of its
+  // own group right behind it. The ERROR is granted right after the load,
+  // so the sweep of distances moves the BARRIER's allocation across the
+  // ERROR's grant. The distance is -1 for no BARRIER. Returns the edge of
+  // the ERROR's return and of the BARRIER's acceptance, from the load's.
+  task automatic barrier_near_error(int distance, output longint error_edge, output longint barrier_edge);
+    longint first;
+    bit     taken;
+
+    error_edge   = -1;
+    barrier_edge = -1;
+    fork
+      watch_error(HELD_GROUP, error_edge);
+      begin
+        offer_load(urand(SLICES), HELD_GROUP, 0, taken);
+        first = edge_count - 1;
+        offer(3'd6 + 3'(urand(2)), sector_addr(fresh_sector()), random_mask(), random_word(), HELD_GROUP,
+              random_tag(), 0, taken);
+        if (distance >= 0) begin
+          while (edge_count - first < distance) begin
+            @(negedge core_clk);
+          end
+          request_free_time = $realtime;
+          offer_barrier(0, taken);
+          barrier_edge = edge_count - 1 - first;
+          offer(3'd6 + 3'(urand(2)), sector_addr(fresh_sector()), random_mask(), random_word(), BARRIER_GROUP,
+                random_tag(), 0, taken);
+        end
+      end
+    join
+    error_edge = error_edge < 0 ? -1 : error_edge - first;
+    settle(BARRIER_LIMIT, $sformatf("BARRIER taken %0d cycles after a load, the ERROR behind it returned at %0d",
+                                    barrier_edge, error_edge));
+  endtask
+
+  // A CFG_READ from a quiet queue, then a BARRIER offered distance cycles
+  // after it and an unused opcode of the BARRIER's group
+  task automatic barrier_near_cfg(int distance);
+    longint first;
+    bit     taken;
+
+    offer(OP_CFG_READ, cfg_addr(6'(urand(4))), random_mask(), random_word(), HELD_GROUP, random_tag(), 0, taken);
+    first = edge_count - 1;
+    while (edge_count - first < distance) begin
+      @(negedge core_clk);
+    end
+    request_free_time = $realtime;
+    offer_barrier(0, taken);
+    offer(3'd6 + 3'(urand(2)), sector_addr(fresh_sector()), random_mask(), random_word(), BARRIER_GROUP,
+          random_tag(), 0, taken);
+    settle(BARRIER_LIMIT, $sformatf("BARRIER offered %0d cycles after a CFG_READ", distance));
+  endtask
+
+  // The return port stays ready throughout
+  task automatic run_barrier_grant();
+    longint error_edge;
+    longint barrier_edge;
+    longint calibration;
+
+    set_return(100, 1'b0);
+    set_l1(BARRIER_LATENCY, 100, 1'b0, 0);
+    barrier_near_error(-1, calibration, barrier_edge);
+    $display("INFO barrier grant: ERROR behind a load returned %0d cycles after the load", calibration);
+    for (int distance = calibration - GRANT_SWEEP_BEFORE; distance <= calibration + GRANT_SWEEP_AFTER; distance++) begin
+      barrier_near_error(distance, error_edge, barrier_edge);
+      if (error_edge != calibration) begin
+        $display("INFO barrier grant: ERROR returned at %0d with the BARRIER taken at %0d", error_edge,
+                 barrier_edge);
+      end
+    end
+    for (int distance = 1; distance <= GRANT_SWEEP_CFG; distance++) begin
+      barrier_near_cfg(distance);
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
   // ==========================================================================
   // Run: entry allocation
   // ==========================================================================
@@ -2966,6 +3061,7 @@ module lsq_tb;
       "reset_texture": run_reset_texture();
       "entries":       run_entries();
       "barrier_order": run_barrier_order();
+      "barrier_grant": run_barrier_grant();
       "shift_reset":   run_shift_reset();
       default:         fail($sformatf("unknown test %s", name));
     endcase
