@@ -63,6 +63,9 @@ module lsq_tb;
   localparam int GRANT_SWEEP_BEFORE = 14;
   localparam int GRANT_SWEEP_AFTER = 3;
   localparam int GRANT_SWEEP_CFG   = 8;
+  localparam int FILL_HOLD_LOADS   = 8;
+  localparam int FILL_HOLD_FIRST   = 3;
+  localparam int FILL_HOLD_GAPS    = 8;
   localparam logic [GROUP_BITS-1:0] HELD_GROUP    = 6'd40;
   localparam logic [GROUP_BITS-1:0] BARRIER_GROUP = 6'd50;
   localparam int SHIFT_ROUNDS      = 8;
@@ -1995,6 +1998,53 @@ module lsq_tb;
   endtask
 
   // ==========================================================================
+  // Run: fill hold
+  // ==========================================================================
+
+  // Loads of one group miss to one slice, between loads of other groups to
+  // the same slice, and the L1 keeps every fill back. The group's first
+  // loads are answered first, so that its head is granted return SRAM
+  // reads, and gap cycles later all other fills follow, one a cycle.
+  task automatic fill_hold_burst(logic [SLICE_BITS-1:0] slice, int first_fills, int gap);
+    logic [SECTOR_BITS-1:0] sectors [$];
+    logic [SECTOR_BITS-1:0] sector;
+    logic [MASK_BITS-1:0]   mask;
+    logic [GROUP_BITS-1:0]  group;
+    longint unsigned        reads_before;
+
+    group        = random_group();
+    reads_before = u_l1.read_count;
+    set_l1(EDGE_LIMIT, 100, 1'b0, 0);
+    for (int i = 0; i < FILL_HOLD_LOADS; i++) begin
+      sectors.push_back(slice_sector(slice));
+      mask = random_mask();
+      load(sectors[i], mask, group);
+      sector = slice_sector(slice);
+      mask   = random_mask();
+      load(sector, mask, group + 6'(1 + i % 3));
+    end
+    wait_reads(reads_before + 2 * FILL_HOLD_LOADS - 1);
+
+    for (int i = 0; i < first_fills; i++) begin
+      u_l1.hurry(link_id[{1'b0, sectors[i]}]);
+    end
+    wait_cycles(gap);
+    @(negedge core_clk);
+    u_l1.hurry_all();
+    settle(RACE_LIMIT, $sformatf("fill burst to slice %0d after %0d fills and %0d cycles", slice, first_fills, gap));
+  endtask
+
+  task automatic run_fill_hold();
+    set_return(100, 1'b0);
+    for (int first_fills = 1; first_fills <= FILL_HOLD_FIRST; first_fills++) begin
+      for (int gap = 0; gap < FILL_HOLD_GAPS; gap++) begin
+        fill_hold_burst(SLICE_BITS'(urand(SLICES)), first_fills, gap);
+      end
+    end
+    set_l1(12, 100, 1'b0, 0);
+  endtask
+
+  // ==========================================================================
   // Run: entry allocation
   // ==========================================================================
   function automatic void check_link_id(bit write, logic [SECTOR_BITS-1:0] sector, logic [SLICE_BITS-1:0] slice,
@@ -3062,6 +3112,7 @@ module lsq_tb;
       "entries":       run_entries();
       "barrier_order": run_barrier_order();
       "barrier_grant": run_barrier_grant();
+      "fill_hold":     run_fill_hold();
       "shift_reset":   run_shift_reset();
       default:         fail($sformatf("unknown test %s", name));
     endcase
