@@ -92,7 +92,7 @@
       "+test=bist_fault +sram_fault +seed=1",
       "+test=reset_traffic,reset_first,reset_short,reset_texture +seed=1",
       "+test=entries +seed=1",
-      "+test=barrier_order +seed=1",
+      "+test=barrier_order,barrier_grant,fill_hold +seed=1",
       "+test=shift_reset +seed=1"
     ]
   },
