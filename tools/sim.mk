@@ -95,3 +95,26 @@ reset_x: $(SIM_CELLS)
 	  $(SIM_CELLS) $(SIM_RAM) $(reset_sources) $($(LEVEL)_RESET_TB) \
 	  2>&1 | tee $(SIM_DIR)/$(LEVEL)_reset_$(RESET_FROM).log
 	@grep -qx 'RESET PASS' $(SIM_DIR)/$(LEVEL)_reset_$(RESET_FROM).log
+
+# --------------------------------------------------------------
+# Fill hold copies
+# --------------------------------------------------------------
+
+# The top's copy of each slice's fill hold is compared with the slice's
+# own in every cycle by a checker bound into the RTL. The sign-off's bench
+# may not look inside the design, so these runs stand outside it: the
+# bench's runs in which fills meet grant reads and full holds.
+HOLD_RUNS  := "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" \
+              "+test=barrier_order,barrier_grant,fill_hold +seed=1"
+BENCH_SRCS  = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: hold-check
+hold-check: $(SIM_CELLS)
+	@mkdir -p $(SIM_DIR); status=0; run=0; \
+	for args in $(HOLD_RUNS); do \
+	  run=$$((run + 1)); \
+	  $(SIM_RUN) -v $(SIM_CELLS) $(BENCH_SRCS) tb/lsq_hold_check.sv --top lsq_tb $$args \
+	    > $(SIM_DIR)/hold_check_$$run.log 2>&1 || status=1; \
+	  grep -h 'fill hold\|BENCH' $(SIM_DIR)/hold_check_$$run.log; \
+	done; \
+	exit $$status
