@@ -146,7 +146,9 @@ if {!$hold_only} {
     repair_design_with_scan
     repair_timing -setup -setup_margin $setup_margin
 }
-repair_hold
+if {![info exists eco_hold_repair] || $eco_hold_repair} {
+    repair_hold
+}
 if {$hold_only} {
     repair_violating_nets
 }
