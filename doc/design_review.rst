@@ -22,7 +22,10 @@ candidate's RTL, which is not in the repository. Rows Q1 to Q8 come from a revie
 reviewer given only the requirements and sections 2, 10.4, 10.5, 11 and 13.1 as changed, of
 two closing steps of the top's routed ECO: SLVT twins on late paths, and an earlier clock for
 the spine fill register's clock gate. The earlier clock was not taken into the flow, since the
-ECO's route did not close with it (run record of the flavour runs). The fixes stand
+ECO's route did not close with it (run record of the flavour runs). Rows W1 to W4 come from a
+review, by a reviewer given only the requirements, the specification and the interface
+specification, of two changes to the RTL: the fill hold in each slice (section 7) and the
+BARRIER's wait for older top items (section 6). The fixes stand
 in the specification. The cover names the testbench run, the model run by ``make model``, or
 the layout run that shows the case. The run records in ``runs/`` give the results.
 
@@ -252,9 +255,10 @@ the layout run that shows the case. The run records in ``runs/`` give the result
        average, and the head cannot be granted then, which caps the group near 89% of one
        return per cycle.
      - serious
-     - None in this release: the measured rate is recorded against the goal, and a fill
-       buffer in each slice that yields to grants is the fix if the rate falls short.
-     - group (measured 90.2% with forwarded and missing loads mixed)
+     - Each slice holds a fill that meets a grant read in a one-word register and writes it
+       in its next cycle without one, and the top stops a grant read where a fill arrives and
+       the hold was full or took a fill in the cycle before (specification, section 7).
+     - group (steady window, every load missing, ten seeds)
    * - V5
      - The staged offer crosses the spine into the return arbiter and its grant register in
        one cycle, which may not fit the half period left outside the slice.
@@ -482,6 +486,38 @@ the layout run that shows the case. The run records in ``runs/`` give the result
      - In shift mode both clocks run at 100 MHz while they are timed as asynchronous groups, so
        a chain that passes from a ``fab_clk`` flop to a ``core_clk`` flop would shift untimed.
      - minor
-     - Not from the change. The texture stages have a chain of their own, and the crossings
-       check finds no path between the clocks.
+     - None needed. The constraints set no clock group, so such a path would be timed between
+       the clocks. The texture stages have a chain of their own, and the crossings check finds
+       no path between the clocks.
      - sign-off crossings check; make netlist-sims (scan shift)
+   * - W1
+     - A BARRIER's fence entry is allocated in the cycle in which an older ERROR is granted. If
+       the record of older items takes the ERROR's slot, the BARRIER never completes, or
+       deadlocks against a younger ERROR of its own group that takes the slot again.
+     - serious
+     - The record takes the items held and not granted in the allocation cycle
+       (specification, section 6).
+     - barrier_grant (a BARRIER at 18 distances around an ERROR's grant and 8 around a
+       CFG_READ's)
+   * - W2
+     - The top's rule toward a slice named only a hold that met a read, so a fill held
+       behind a full hold could meet a granted read and a third fill.
+     - minor
+     - The rule names a full hold (interface specification, section 10).
+     - make hold-check (the top's copies against the slices' holds in every cycle)
+   * - W3
+     - The ``fill_valid`` row said that a fill without a granted read is written in its own
+       cycle, which a fill that finds the hold full is not, and the hold must keep the entry
+       with the word.
+     - minor
+     - The row gives both cases, and the hold keeps the entry (interface specification,
+       section 10; specification, section 7).
+     - fill_hold
+   * - W4
+     - With a fixed L1 latency, fills to one slice come at least three cycles apart, so a fill
+       that meets a full hold, and a grant withheld for it, are almost never exercised.
+     - minor
+     - The L1 model answers with a random latency, in any order and in bursts to one slice,
+       in half of the random phases and in a directed run.
+     - random (50 to 58 fills meeting a grant read, up to 73 meeting a full hold), fill_hold
+       (76), make hold-check

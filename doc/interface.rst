@@ -438,8 +438,9 @@ data while the fence is pending, but they send no L1 request and no return until
 completed. Accesses of other groups are not held by a FENCE or a BARRIER.
 
 Every L1 request of a younger access of group g is accepted after every older STORE of g. While
-``ret_ready`` stays high, no L1 request of a younger access of group g appears before the
-cycle in which the fence's ACK is presented on the return port. When the return port stalls,
+``ret_ready`` stays high from the fence's acceptance until its ACK is presented, no L1 request
+of a younger access of group g appears before the cycle in which the fence's ACK is presented
+on the return port. When the return port stalls,
 the ACK may wait in the return path while younger L1 requests of g already leave.
 
 7 Configuration registers and BIST
@@ -447,9 +448,9 @@ the ACK may wait in the return path while younger L1 requests of g already leave
 
 Configuration registers are selected by ``req_addr[7:2]``, and ``req_addr[39:8]`` and
 ``req_addr[1:0]`` are ignored. A CFG_WRITE or CFG_READ waits at ingress until every slice is
-empty and no return is outstanding, and the request port accepts nothing from the cycle after
-the access is accepted until it has been performed. The registers are listed in the following
-table.
+empty and every older return has been transferred at the port, and the request port accepts
+nothing from the cycle after the access is accepted until it has been performed. The registers
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -499,10 +500,10 @@ following table.
 
 A CFG_WRITE of 1 to BIST bit 0 runs March C- on all sixteen SRAMs at once, in the sequence
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one
-backgrounds of 256 bits. That is ten operations on each of 64 words, 640 SRAM cycles and about
-700 core cycles with the start and result handshakes. ``req_ready`` stays low until the run
-has finished, so a CFG_READ of BIST offered behind the write reads DONE as 1. The SRAM contents
-are lost, which is harmless because the slices are empty.
+backgrounds of 256 bits. That is ten operations on each of 64 words, or 640 SRAM cycles, and the
+next access is accepted 645 cycles after the BIST write leaves ingress. ``req_ready`` stays low
+until the run has finished, so a CFG_READ of BIST offered behind the write reads DONE as 1. The
+SRAM contents are lost, which is harmless because the slices are empty.
 
 8 Requests on one address or resource
 =====================================
@@ -559,14 +560,16 @@ never wait for each other, and their order on the L1 link is free.
 
 The outcomes of a FENCE or BARRIER against other accesses are given in section 6. Two fences of
 one group are acknowledged in acceptance order, and fences of different groups in a free
-order. A fence waits at ingress until one entry number is free in all eight slices, and the
-request port accepts nothing behind it meanwhile.
+order. A fence waits at ingress until one entry number is free in all eight slices. Because
+``req_ready`` comes from a register, one more access may be accepted behind an access that
+waits at ingress, after which ``req_ready`` stays low until that access leaves ingress.
 
 A CFG_WRITE or CFG_READ is performed after every older access has completed and before any
 younger access is accepted, whatever their groups. A write to CTRL therefore applies to exactly
 the loads accepted after it. An unused opcode takes no entry, does not wait for other groups,
 and returns ERROR in its group's order. CFG_READ and ERROR returns are held in eight slots of
-the top until they leave, and the request port accepts nothing while all eight are taken.
+the top until they are granted, and a CFG_READ or unused opcode waits at ingress while all
+eight are taken.
 
 8.3 Return port
 ---------------
@@ -596,10 +599,12 @@ has no outstanding read is a fault of the partner, and the block's behaviour is 
 
 Contention for the SRAM ports inside a slice changes only the timing at the ports, never the
 data or the order. In the store-data SRAM an allocation write always wins, and a drain read
-beats a forward read after losing four times in a row. In the return-data SRAM the top never
-drives a fill and a granted SRAM read to one slice in the same cycle. The write-back of a staged
-word waits for both, and while it waits the slice raises ``writeback_pending`` and the top
-grants it no SRAM read, so a stream of grants cannot hold the word back for good.
+beats a forward read after losing four times in a row. In the return-data SRAM a granted read
+wins over a fill, and a fill that meets a granted read or a full fill hold waits in the hold
+(section 10), so the top grants no SRAM read to a slice whose hold is full in a cycle in which
+another fill reaches it. The write-back of a staged word waits for reads and fills, and while it
+waits the slice raises ``writeback_pending`` and the top grants it no SRAM read, so a stream of
+grants cannot hold the word back for good.
 
 8.7 Entry reuse and L1 ids
 --------------------------
@@ -740,8 +745,11 @@ comes from a slice flop. The ports are listed in the following table.
    * - ``fill_valid``
      - in
      - 1
-     - from a top register, write ``fill_data`` into the return SRAM at ``fill_entry`` at the
-       end of this cycle, after which the load's word is ready
+     - from a top register. ``fill_data`` is written into the return SRAM at ``fill_entry`` at
+       the end of this cycle if no read is granted and the fill hold is empty. Otherwise the
+       fill enters the hold, which keeps its entry and word, and is written at the end of the
+       first later cycle without a granted read, where a fill arriving then takes the hold.
+       The load's word is ready once it is written
    * - ``fill_entry``
      - in
      - 6
@@ -856,8 +864,8 @@ comes from a slice flop. The ports are listed in the following table.
 A transfer on the miss port takes place at an edge at which ``mreq_valid`` and ``mreq_ready``
 are both high. The top keeps the following rules toward every slice.
 
-* It never drives ``fill_valid`` and a grant with ``grant_staged`` at 0 to one slice in the
-  same cycle.
+* It never drives ``fill_valid`` and a grant with ``grant_staged`` at 0 to one slice in a cycle
+  in which that slice's fill hold is full.
 * It grants a staged word only in its offer cycle, and grants only entries whose word is ready.
 * It keeps at most one word per cycle on the merged return bus.
 * It changes ``fwd_disable`` only while the slice is empty.

@@ -76,8 +76,11 @@ the sign-off configuration.
 
 The slice has only ``core_clk``. The fabric domain has no reset (section 12).
 
-Synthesis, placement, the clock tree and every repair use LVT cells only. Once the top's routed
-ECO stage has repaired hold and routed again, each LVT cell on the worst path to every endpoint
+Synthesis, placement, the clock tree and every repair use LVT cells only. The top's hold is
+repaired at the clock tree stage alone. Its routed ECO stage repairs only nets over a slew or
+capacitance limit, because the hold buffers that a routed repair adds could not be routed in
+the port rows and the order unit's rows (run record of the fill hold). Once that stage has routed
+again, each LVT cell on the worst path to every endpoint
 that misses setup, or meets it by less than 10 ps, takes its SLVT twin, round after round until
 the worst path reaches that margin or has no LVT cell left. A twin has its LVT cell's footprint,
 pins and blockages and differs only in its threshold implant, so no cell or wire moves. A swap
@@ -184,7 +187,9 @@ The slice of an access is ``addr[7:5] ^ addr[10:8] ^ addr[13:11] ^ addr[16:14]``
 assigns the lowest free entry of the target slice and sends it with the dispatch. A FENCE or
 BARRIER takes the lowest entry number that is free in all eight slices and is dispatched to all
 of them at once. Slices report freed entries one per cycle, and the top marks them free again.
-An access that has no entry waits at ingress with ``req_ready`` low behind it.
+An access that has no entry waits at ingress. Because ``req_ready`` comes from a register, one
+more access may be accepted behind it, after which ``req_ready`` stays low until the waiting
+access leaves ingress.
 
 5.2 Slice
 ---------
@@ -303,7 +308,9 @@ returns. Slices offer their words without regard to order.
 An item may be granted the return path only when it is its group's head and its word is ready.
 A load is ready when its slice offers the staged word in this cycle or has reported the word
 written into its return SRAM. A fence is ready when all eight slices have reported it done. A
-CFG_READ or ERROR item is ready at once.
+BARRIER is also held until every top item that was held at its allocation, and not granted in
+that cycle, has been granted, because CFG_READ and ERROR items of other groups live only in the
+top and no slice reports them. A CFG_READ or ERROR item is ready at once.
 
 Every slice output is registered in the spine before the order logic reads it. A slice gives
 notice of each forward read (``land_valid``) in the cycle before it offers the staged word, so
@@ -334,11 +341,17 @@ every three cycles. One L1 request per cycle is sustained while ``l1_req_ready``
 three or more slices have requests waiting. At every acceptance of a drain the top tells the
 slice which entry was accepted.
 
-A fill lands in an input register and passes one spine register on its way to the slice given
-by ``l1_rsp_id[8:6]``, which writes it into the return SRAM at entry ``l1_rsp_id[5:0]``.
-``l1_rsp_ready`` is low only in reset. The return arbiter never grants an SRAM read to a slice
-in the cycle in which it drives that slice's fill. The slice that a fill blocks is decoded
-from ``l1_rsp_id`` into a register at the port, so the arbiter reads it from a flop.
+A fill lands in an input register and passes one spine register on its way to the slice given by
+``l1_rsp_id[8:6]``, which writes it into the return SRAM at entry ``l1_rsp_id[5:0]``.
+``l1_rsp_ready`` is low only in reset. A grant read takes the return SRAM before a fill, so a
+fill that meets one waits in the slice's fill hold, a register of one word and its entry, and is
+written in the slice's next cycle without a grant read. A newer fill that arrives while the hold
+is full takes its place as the held word is written. The return arbiter keeps the same hold
+state for every slice. It grants no SRAM read to a slice in a cycle in which a fill reaches it
+if the slice's hold was full or took a fill in the cycle before, which covers every cycle in
+which the hold can be full, from registers alone. The slice of the next fill is decoded from
+``l1_rsp_id`` into a register at the port, so the arbiter reads it from a flop. A held fill's
+ready report follows its write, so no grant reads an entry before its word is written.
 
 8 Memories and port priorities
 ==============================
@@ -366,9 +379,12 @@ their offer cycle. The port priorities in each cycle are given in the following 
      - drain read, which beats a forward read after losing four times in a row
    * - return data
      - 1
-     - read granted by the top, or fill write (the top never sends both in one cycle)
+     - read granted by the top
    * - return data
      - 2
+     - fill write, the held fill first (section 7)
+   * - return data
+     - 3
      - write-back of a staged word that was not granted in its offer cycle
 
 A drain read never takes the port from an allocation write. Drains cannot starve, because
@@ -382,17 +398,17 @@ such a path is an estimate.
 9 Configuration and BIST
 ========================
 
-CFG_WRITE and CFG_READ wait at ingress until every slice is empty and no return is
-outstanding, and the request port accepts nothing else until the access has been performed.
-Three registers are mapped (ID, CTRL and BIST). ``CTRL.FWD_DISABLE`` turns forwarding off for
-all later loads.
+CFG_WRITE and CFG_READ wait at ingress until every slice is empty and every older return has
+been transferred at the port, and the request port accepts nothing else until the access has
+been performed. Three registers are mapped (ID, CTRL and BIST). ``CTRL.FWD_DISABLE`` turns
+forwarding off for all later loads.
 
 A write of 1 to ``BIST`` bit 0 pulses a start to every slice. Each slice runs March C- on both
 of its SRAMs with all-zero and all-one backgrounds, so all sixteen SRAMs are tested at once in
-about 700 cycles. The top then latches the DONE, FAIL and per-SRAM fail bits. The request port
-accepts nothing while BIST runs, and the SRAM contents are lost, which is harmless because the
-slices are empty. The register fields and the timing are given in the interface
-specification, section 7.
+640 SRAM cycles, and the next access is accepted 645 cycles after the BIST write leaves ingress.
+The top then latches the DONE, FAIL and per-SRAM fail bits. The request port accepts nothing
+while BIST runs, and the SRAM contents are lost, which is harmless because the slices are empty.
+The register fields and the timing are given in the interface specification, section 7.
 
 10 Sizes and margins
 ====================
@@ -525,6 +541,11 @@ this cause.
 
 A FENCE or BARRIER holds one entry in each of the eight slices until its acknowledgment has
 been returned, so fence-heavy traffic lowers the capacity for other accesses accordingly.
+
+One slice sustains about two accesses in three of stores and forwarded loads, because each
+such pair takes three cycles of its single-port store-data SRAM (allocation write, forward read
+and drain read). The forwarding workload reaches one access per cycle only when its sectors
+spread over several slices.
 
 10.4 Port budgets
 -----------------
@@ -679,8 +700,9 @@ top's ``core_clk`` logic, so the top has 16 chains of its own.
 ===========
 
 ``core_clk`` clocks the whole queue at both levels. ``fab_clk`` clocks only the two texture
-stages, which have no reset and no enable. No data crosses between the two clocks, and they
-are timed as asynchronous groups. The only signal that enters a clock domain asynchronously is
+stages, which have no reset and no enable. No data crosses between the two clocks. The
+constraints set no clock group, so a path between the clocks would be timed, and the sign-off's
+crossings check finds none. The only signal that enters a clock domain asynchronously is
 ``core_rst_n``, which passes the two-stage synchronizer ``lsq_sync``.
 
 Every register bank with an enable is clocked through ``lsq_clock_gate``, whose test enable is
@@ -1012,16 +1034,16 @@ between the two stages of each bit, the repair and hold buffers on their inputs 
 buffers of the ``fab_clk`` tree) were legalized onto the rows just outside it, 78% to 92% full,
 and those rails had the top's worst drop. The fences are 54 um wide. The floorplan puts into
 each fence the logic whose inputs and loads are all its registers, and before each later
-legalization a cell that only serves or is only fed by a fence's members joins it when it
-stands within 3 um of the fence. In the layout that make builds (top-route-10), the rows just
-outside the fences are 50% to 72% full, partly with buffers of the spine's vertical buses,
-which cross the texture band and serve no member. The rows along the south edge hold the input
-ports' buffers and hold delay cells three rows deep across the spine, and their VSS rails now
-have the level's worst drop. They are the spine's farthest from a VSS bump, and a trial
-analysis of top-route-11 put the grid above M7 at about 8 mV there, not the 4.5 mV allowed for
-above, so at their 11.5 uA/um their longest run is 6.2 um. Straps at half the run in the rows
-within 30 um of the south edge are not in the flow yet: the layout built with them stalled in
-its routed ECO (run record of the south band). Runs longer than the table allows are checked there by the drop
+legalization a cell that only serves or is only fed by a fence's members joins it when it stands
+within 3 um of the fence. In the layout that make builds (top-route-10), the rows just outside
+the fences are 50% to 72% full, partly with buffers of the spine's vertical buses, which cross
+the texture band and serve no member. The rows along the south edge hold the input ports'
+buffers and hold delay cells three rows deep across the spine, and their VSS rails now have the
+level's worst drop. They are the spine's farthest from a VSS bump, and a trial analysis of
+top-route-11 put the grid above M7 at about 8 mV there, not the 4.5 mV allowed for above, so at
+their 11.5 uA/um their longest run is 6.2 um. Straps at half the run in the rows within 30 um of
+the south edge are not in the flow yet: the layout built with them stalled in its routed ECO
+(run record of the south band). Runs longer than the table allows are checked there by the drop
 analysis of the layout, since a shorter run across the whole spine would block the M3 and M5
 tracks of its buses. The repeater rows, the densest rows of the top, get straps of their own on
 a shorter run, with both ends within 2.8 um of a strap of each net. The plain and texture
@@ -1054,11 +1076,12 @@ Every counterexample becomes a directed test in the bench.
 ==========================
 
 The self-checking testbench drives ``lsq_top`` together with a model of the L1 partner and
-compares every return and every L1 request with a reference model. In every test a monitor
-also checks the handshake rules, the port levels in and after reset (interface specification,
-section 9) and ``tex_out`` against ``tex_in`` at every ``fab_clk`` edge. A bench run takes one
-test or several in turn, so the four reset tests share one run. The tests are listed in the
-following table.
+compares every return and every L1 request with a reference model, which also checks that each
+ACK leaves after every older return in its reach (its group for a FENCE, every group for a
+BARRIER). In every test a monitor also checks the handshake rules, the port levels in and after
+reset (interface specification, section 9) and ``tex_out`` against ``tex_in`` at every
+``fab_clk`` edge. A bench run takes one test or several in turn, so the four reset tests share
+one run. The tests are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1073,10 +1096,28 @@ following table.
    * - ``miss``
      - loads that all miss at an L1 latency of 8N, for ``miss_accept_pct``
    * - ``group``
-     - loads of one group alone, for ``group_return_pct``
+     - loads of one group alone, ten seeds of 8,000 full-mask loads to random sectors, for
+       ``group_return_pct`` (the lowest seed's figure), failing when a seed is below 90%
+   * - ``barrier_order``
+     - a BARRIER of another group behind 2 to 10 missing loads and an older ERROR, with a
+       return port that takes one edge in six at each of the six phases, and behind a held
+       CFG_READ return. The older word must transfer before the ACK.
+   * - ``barrier_grant``
+     - a BARRIER offered at 18 distances around the grant of an older ERROR, and at 8 around
+       that of an older CFG_READ, with an unused opcode of its own group behind it. Every
+       return must arrive in order and none may hang.
+   * - ``fill_hold``
+     - one group's loads missing to one slice among other groups' loads, with every fill then
+       arriving one per cycle to that slice, in 24 cases
+   * - ``shift_reset``
+     - eight rounds of traffic, two idle cycles, 60 cycles of shift mode with random
+       ``scan_in`` and then ``core_rst_n`` for 4 cycles. The queue must then be quiet and empty,
+       random traffic must complete, and no assertion may fire.
    * - ``random``
      - five phases of random accesses of every kind with random return and L1 stalls,
-       configuration accesses and one BIST run, one phase heavy in fences
+       configuration accesses and one BIST run, one phase heavy in fences. In every other
+       phase the L1 answers with a random latency and in any order, mostly in bursts to one
+       slice, so that fills meet grant reads and full fill holds.
    * - ``directed``
      - dependent accesses to one sector in every order, fence, drain and landing races, and
        the counterexamples of the protocol models (section 16)
@@ -1125,23 +1166,25 @@ two as ``bench_accept_pct`` and ``bench_max_fwd_latency_cycles``.
      - forwarding
      - accepted accesses per cycle, in percent, with one access offered every cycle, half of
        them stores each overlapping a load still in flight, each load after a store to its
-       bytes, random data, random groups across all 64, the texture bus toggling every
-       ``fab_clk`` cycle, L1 latency 8N and the L1 and return port always ready
+       bytes, four sectors in flight at a time in four different slices, random data, random
+       groups across all 64, the texture bus toggling every ``fab_clk`` cycle, L1 latency 8N and
+       the L1 and return port always ready
      - at least 99
    * - ``fwd_latency_cycles``
      - latency
-     - cycles from the request handshake edge to the first edge at which ``ret_valid`` is high
-       with the load's data, for an uncontended forwarded load
+     - cycles from the request handshake edge to the edge at which the load's data first
+       transfers on the return port, for an uncontended forwarded load
      - at most 12
    * - ``miss_accept_pct``
      - miss
-     - as ``accept_pct``, with loads that all miss at an L1 latency of 8N
+     - as ``accept_pct``, with loads that all miss at an L1 latency of 8N, counted from 1,500
+       cycles after the first offer to the last offer (about 27,000 cycles)
      - reported, below 99 by section 10.3
    * - ``group_return_pct``
      - group
      - returns per cycle, in percent, over the steady window, with every access a LOAD of one
-       group, one offered per cycle, L1 latency 20 cycles and the L1 and return port always
-       ready
+       group to uniformly random sectors, one offered per cycle, L1 latency 20 cycles and the
+       L1 and return port always ready
      - at least 90
 
 The forwarding run also gives the activity for power analysis. A figure that misses its goal is
