@@ -227,9 +227,6 @@ module lsq_top_ingress
   assign slice_free  = free_any[hash];
   assign slice_index = free_index[hash];
 
-  // A BARRIER also waits until every top slot is free. ERROR and CFG_READ
-  // items of other groups live only in those slots, where no slice sees
-  // them, so the slices' fence reports cannot cover them.
   always_comb begin
     if (is_load || is_store) begin
       can_go = slice_free;
