@@ -68,6 +68,7 @@ module lsq_tb;
   localparam int FILL_HOLD_GAPS    = 8;
   localparam logic [GROUP_BITS-1:0] HELD_GROUP    = 6'd40;
   localparam logic [GROUP_BITS-1:0] BARRIER_GROUP = 6'd50;
+  localparam logic [GROUP_BITS-1:0] YOUNGER_GROUP = 6'd60;
   localparam int SHIFT_ROUNDS      = 8;
   localparam int SHIFT_CYCLES      = 60;
   localparam real SHIFT_PERIOD_NS  = 10.0;
@@ -1778,20 +1779,52 @@ module lsq_tb;
     offer(OP_BARRIER, addr, '0, data, BARRIER_GROUP, tag, patience, taken);
   endtask
 
+  // A LOAD to the given slice and an unused opcode, both of a third group,
+  // taken right behind a BARRIER. Returns the edge at which the second was
+  // taken, or -1.
+  task automatic offer_younger(int slice, output longint taken_edge);
+    bit taken;
+
+    taken_edge = -1;
+    offer_load(slice, YOUNGER_GROUP, BARRIER_LIMIT, taken);
+    if (taken) begin
+      offer(3'd6 + 3'(urand(2)), sector_addr(fresh_sector()), random_mask(), random_word(), YOUNGER_GROUP,
+            random_tag(), BARRIER_LIMIT, taken);
+    end
+    if (taken) begin
+      taken_edge = edge_count - 1;
+    end else begin
+      fail($sformatf("request port closed for %0d cycles behind a BARRIER", BARRIER_LIMIT));
+    end
+  endtask
+
+  // The younger accesses must pass the ingress register while the older item
+  // is still held, or the case no longer covers the BARRIER's wait for it
+  function automatic void check_younger(string held, longint younger_edge, longint item_edge, longint first);
+    if (younger_edge >= 0 && item_edge >= 0 && item_edge <= younger_edge) begin
+      fail($sformatf("younger accesses taken at edge %0d, only after the %s returned at edge %0d",
+                     younger_edge - first, held, item_edge - first));
+    end
+  endfunction
+
   // Loads that miss, one per slice, the last of the held group, then an
   // unused opcode of that group and a BARRIER of another. The return port
   // takes one word in six from a phase of the pattern on. The ERROR waits
   // for the load ahead of it in its group, and the ACK must still follow it.
-  task automatic barrier_behind_error(int loads, int phase, output bit late);
+  // With younger set, accesses of a third group follow the BARRIER, so that
+  // the ingress register no longer holds it while the ERROR waits.
+  task automatic barrier_behind_error(int loads, int phase, bit younger, output bit late);
     logic [ADDR_BITS-1:0] addr;
     word_t                data;
     logic [TAG_BITS-1:0]  tag;
     longint               first;
     longint               item_edge;
     longint               ack_edge;
+    longint               younger_edge;
     bit                   taken;
 
-    ret_hold = 1'b1;
+    ret_hold     = 1'b1;
+    younger_edge = -1;
     @(negedge core_clk);
     fork
       watch_returns(HELD_GROUP, BARRIER_GROUP, item_edge, ack_edge);
@@ -1810,17 +1843,21 @@ module lsq_tb;
         tag  = random_tag();
         offer(3'd6, addr, random_mask(), data, HELD_GROUP, tag, 0, taken);
         offer_barrier(0, taken);
+        if (younger) begin
+          offer_younger(loads % SLICES, younger_edge);
+        end
       end
     join
 
     late = 1'b0;
+    check_younger("ERROR", younger_edge, item_edge, first);
     if (item_edge < 0 || ack_edge < 0) begin
       fail($sformatf("%0d loads and an ERROR ahead of a BARRIER, phase %0d: ERROR at edge %0d, ACK at edge %0d of %0d",
                      loads, phase, item_edge - first, ack_edge - first, BARRIER_LIMIT));
     end else if (ack_edge < item_edge) begin
       late = 1'b1;
-      fail($sformatf("%0d loads and an ERROR ahead of a BARRIER, phase %0d: ACK at edge %0d before the ERROR at edge %0d",
-                     loads, phase, ack_edge - first, item_edge - first));
+      fail($sformatf("%0d loads and an ERROR ahead of a BARRIER%s, phase %0d: ACK at edge %0d before the ERROR at edge %0d",
+                     loads, younger ? " and younger accesses" : "", phase, ack_edge - first, item_edge - first));
     end
     ret_ready_every = 0;
     wait_idle();
@@ -1828,8 +1865,9 @@ module lsq_tb;
 
   // A CFG_READ is taken from a quiet queue and its return held at the port
   // while loads and a BARRIER of another group are taken behind it. The
-  // pattern starts as far behind the BARRIER as in the case above.
-  task automatic barrier_behind_cfg(int loads, int phase, output bit late);
+  // pattern starts as far behind the BARRIER as in the case above, and
+  // younger accesses of a third group can follow the BARRIER as there.
+  task automatic barrier_behind_cfg(int loads, int phase, bit younger, output bit late);
     logic [5:0]           registers [4] = '{CFG_ID, CFG_CTRL, CFG_BIST, 6'd21};
     logic [ADDR_BITS-1:0] addr;
     word_t                data;
@@ -1837,9 +1875,11 @@ module lsq_tb;
     longint               first;
     longint               item_edge;
     longint               ack_edge;
+    longint               younger_edge;
     bit                   taken;
 
-    ret_hold = 1'b1;
+    ret_hold     = 1'b1;
+    younger_edge = -1;
     @(negedge core_clk);
     late = 1'b0;
     fork
@@ -1862,17 +1902,22 @@ module lsq_tb;
         end
         ret_ready_from  = edge_count - 1 + READY_AFTER_BARRIER + phase;
         ret_ready_every = READY_EVERY;
-        ret_hold        = 1'b0;
+        if (taken && younger) begin
+          offer_younger(loads % SLICES, younger_edge);
+        end
+        ret_hold = 1'b0;
       end
     join
+
+    check_younger("CFG return", younger_edge, item_edge, first);
 
     if (item_edge < 0 || ack_edge < 0) begin
       fail($sformatf("CFG_READ, %0d loads and a BARRIER, phase %0d: CFG return at edge %0d, ACK at edge %0d of %0d",
                      loads, phase, item_edge - first, ack_edge - first, BARRIER_LIMIT));
     end else if (ack_edge < item_edge) begin
       late = 1'b1;
-      fail($sformatf("CFG_READ, %0d loads and a BARRIER, phase %0d: ACK at edge %0d before the CFG return at edge %0d",
-                     loads, phase, ack_edge - first, item_edge - first));
+      fail($sformatf("CFG_READ, %0d loads and a BARRIER%s, phase %0d: ACK at edge %0d before the CFG return at edge %0d",
+                     loads, younger ? " and younger accesses" : "", phase, ack_edge - first, item_edge - first));
     end
     ret_ready_every = 0;
     wait_idle();
@@ -1890,13 +1935,15 @@ module lsq_tb;
     cases      = 0;
     error_late = 0;
     cfg_late   = 0;
-    for (int loads = BARRIER_MIN_LOADS; loads <= BARRIER_MAX_LOADS; loads++) begin
-      for (int phase = 0; phase < READY_EVERY; phase++) begin
-        barrier_behind_error(loads, phase, late);
-        error_late += late;
-        barrier_behind_cfg(loads, phase, late);
-        cfg_late += late;
-        cases++;
+    for (int younger = 0; younger < 2; younger++) begin
+      for (int loads = BARRIER_MIN_LOADS; loads <= BARRIER_MAX_LOADS; loads++) begin
+        for (int phase = 0; phase < READY_EVERY; phase++) begin
+          barrier_behind_error(loads, phase, younger, late);
+          error_late += late;
+          barrier_behind_cfg(loads, phase, younger, late);
+          cfg_late += late;
+          cases++;
+        end
       end
     end
     $display("INFO barrier order: ACK ahead of the ERROR in %0d of %0d cases, ahead of the CFG return in %0d of %0d",
