@@ -1101,7 +1101,8 @@ one run. The tests are listed in the following table.
    * - ``barrier_order``
      - a BARRIER of another group behind 2 to 10 missing loads and an older ERROR, with a
        return port that takes one edge in six at each of the six phases, and behind a held
-       CFG_READ return. The older word must transfer before the ACK.
+       CFG_READ return, each case once alone and once with accesses of a third group taken
+       behind the BARRIER. The older word must transfer before the ACK.
    * - ``barrier_grant``
      - a BARRIER offered at 18 distances around the grant of an older ERROR, and at 8 around
        that of an older CFG_READ, with an unused opcode of its own group behind it. Every

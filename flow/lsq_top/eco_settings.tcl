@@ -40,7 +40,7 @@ set swap_suffixes        {_ASAP7_75t_L _ASAP7_75t_SL}
 set swap_margin          10.0
 set swap_rounds          20
 set swap_share_limit     0.20
-# The routed top meets hold by 5 ps at FF after hold repair. A swap may
-# not take a path's hold slack below 6 ps, the margin that flat timing
-# needs beyond the level's own figure.
+# No hold repair follows the swap. A swap may not take a path's hold
+# slack below 6 ps, the margin that flat timing needs beyond the level's
+# own figure, or below what it was if that was lower.
 set swap_hold_floor      6.0
