@@ -13,8 +13,8 @@ to the east edge. Ports, handshakes and semantics are given in the interface spe
 and the floorplan and clocking in the specification, sections 11 and 13.
 
 The block is not signed off. The slice passes its whole sign-off run. The top is routed without
-router violations and its static drop is within its share (section 7), but it misses setup by
-about 150 ps at SS. Every open item stands in ``signoff/pending``, and the README gives the
+router violations, but it misses setup by 112.1 ps at SS and hold by 7.8 ps at FF, and its
+static drop on VSS exceeds its share (section 7). Every open item stands in ``signoff/pending``, and the README gives the
 status. The views of this release are those of section 10, and every figure in these notes is
 read from a file that the build writes, which is named beside it under the default build
 folder ``build/``.
@@ -42,15 +42,16 @@ alternates between the two layers of its edge.
 ======  =====  =====  ===========================================================
 Edge    Layer  Pins   Ports
 ======  =====  =====  ===========================================================
-south   M5     495    request, return, ``fab_clk``, ``core_rst_n``, ``scan_en``,
-                      ``scan_in``, ``scan_out``
-south   M7     354    request, return, ``core_clk``, ``scan_in``, ``scan_out``
-north   M5     357    L1 request, L1 response
-north   M7     245    L1 request, L1 response
-west    M4     307    ``tex_in``
-west    M6     237    ``tex_in``
-east    M4     306    ``tex_out``
-east    M6     238    ``tex_out``
+south   M5     488    request, return, ``core_clk``, ``scan_en``, ``scan_in``,
+                      ``scan_out``
+south   M7     361    request, return, ``fab_clk``, ``core_rst_n``, ``scan_in``,
+                      ``scan_out``
+north   M5     352    L1 request, L1 response
+north   M7     250    L1 request, L1 response
+west    M4     321    ``tex_in``
+west    M6     223    ``tex_in``
+east    M4     323    ``tex_out``
+east    M6     221    ``tex_out``
 ======  =====  =====  ===========================================================
 
 That is 849 pins on the south edge, 602 on the north edge and 544 each on the west and east
@@ -58,7 +59,7 @@ edges, 2,539 in all. Note that ``fab_clk`` is placed on the south edge with the 
 reset and scan pins, and not beside the texture bus.
 
 Every signal pin of ``lsq_slice`` stands on its spine edge (the west edge of an unmirrored
-slice), 757 on M4 and 551 on M6, 1,308 in all (``build/handoff/lsq_slice/lsq_slice_views.rpt``).
+slice), 747 on M4 and 561 on M6, 1,308 in all (``build/handoff/lsq_slice/lsq_slice_views.rpt``).
 The west column of slices is mirrored (MY), so that every slice faces the spine.
 
 M8 and M9 carry only supply over the whole block, and chip routing must not use them there.
@@ -87,9 +88,9 @@ slew, and ``LEVEL_views.rpt`` also lists them at 0 and 40 ps.
 ==============  ============  ========  ========  ========  ========  ========  ========
 Level           Pin           SS min    SS max    TT min    TT max    FF min    FF max
 ==============  ============  ========  ========  ========  ========  ========  ========
-``lsq_top``     ``core_clk``  329.7     435.9     252.2     337.9     207.3     282.4
-``lsq_top``     ``fab_clk``   180.2     213.2     142.6     170.4     120.3     145.6
-``lsq_slice``   ``clk``       162.3     217.7     123.3     172.2     99.9      146.0
+``lsq_top``     ``core_clk``  332.1     444.6     255.2     343.1     209.4     285.1
+``lsq_top``     ``fab_clk``   178.3     206.2     140.6     163.0     118.1     138.2
+``lsq_slice``   ``clk``       163.0     210.4     125.3     164.5     101.6     138.6
 ==============  ============  ========  ========  ========  ========  ========  ========
 
 All figures are in ps. The slice's figures are the delay from its ``clk`` pin into its own
@@ -192,13 +193,14 @@ table gives the drop of each level, measured on the same DEF as the hand-off.
 =============  ======  ==========  ==========  =============================================
 Level          Share   VDD         VSS         Report
 =============  ======  ==========  ==========  =============================================
-``lsq_top``    2.0%    1.448%      1.703%      ``build/signoff/lsq_top/report.json``, pass
-``lsq_slice``  0.4%    0.301%      0.318%      ``build/signoff/lsq_slice/report.json``, pass
+``lsq_top``    2.0%    1.602%      2.601%      ``build/signoff/lsq_top/report.json``, VSS
+                                               fails
+``lsq_slice``  0.4%    0.269%      0.213%      ``build/signoff/lsq_slice/report.json``, pass
 =============  ======  ==========  ==========  =============================================
 
 The top's worst points are the input port buffers on the south edge's first rows. With the
-slice's drop added and scaled by 1.25, the block reaches 2.186% on VDD and 2.527% on VSS
-against 3% (``make ir-margin``).
+slice's drop added and scaled by 1.25, the block reaches 2.339% on VDD and 3.517% on VSS against 3%
+(``make ir-margin``).
 
 8 Scan and test modes
 =====================
@@ -206,7 +208,9 @@ against 3% (``make ir-margin``).
 Two modes are constrained. In ``func`` mode ``scan_en`` is low. In ``shift`` mode
 ``scan_en`` is high, every scan flop takes its scan input, every clock gate is open and both
 clocks run at 100 MHz. Every flop of both netlists is a scan flop, and the ``fab_clk`` flops
-of the texture stages have a chain of their own (specification, section 15).
+of the texture stages have a chain of their own (specification, section 15). Shift mode does
+not keep the queue's state, so ``core_rst_n`` must be applied (section 6) after it and before
+functional use.
 
 The chains are given in the following table, traced from each ``scan_in`` pin through the
 scan inputs of the flops to its ``scan_out`` pin in the hand-off netlists
@@ -215,14 +219,14 @@ scan inputs of the flops to its ``scan_out`` pin in the hand-off netlists
 =================  ========  ==============  ================  ==============================
 Chains             Clock     Flops a chain   Flops in all      Source
 =================  ========  ==============  ================  ==============================
-top 0 to 14        core_clk  1,052 or 1,053  15,790            top netlist
+top 0 to 14        core_clk  1,074           16,110            top netlist
 top 15             fab_clk   1,088           1,088             the two texture stages
-top 16 to 111      core_clk  648 or 649      62,280            12 chains in each slice
+top 16 to 111      core_clk  670 or 671      64,384            12 chains in each slice
 =================  ========  ==============  ================  ==============================
 
-That is 112 chains and 79,158 flops, the longest with 1,088. The shift simulation of the
+That is 112 chains and 81,582 flops, the longest with 1,088. The shift simulation of the
 hand-off netlists passes 96 bits through every chain in 1,184 shift edges
-(``build/sim/lsq_top_scan.log``), and through the slice's 12 chains in 745 edges
+(``build/sim/lsq_top_scan.log``), and through the slice's 12 chains in 767 edges
 (``build/sim/lsq_slice_scan.log``).
 
 9 BIST
@@ -230,14 +234,16 @@ hand-off netlists passes 96 bits through every chain in 1,184 shift edges
 
 The sixteen SRAMs are tested by March C- from the request port. A CFG_WRITE of 1 to bit 0 of
 the BIST register (address 0x08) starts every slice at once, and ``req_ready`` stays low until
-the run ends, about 700 ``core_clk`` cycles later. A CFG_READ of address 0x08 then returns
+the run ends. The next access is accepted 645 ``core_clk`` cycles after the write leaves
+ingress. A CFG_READ of address 0x08 then returns
 DONE in bit 1, FAIL in bit 2, and the fail bits of the store-data and return-data SRAM of
 slice s in bits 16 + 2s and 17 + 2s. A passing run reads 0x0000_0002. The register is cleared
 by reset and the SRAM contents are lost by a run (interface specification, section 7).
 
 The BIST runs of the bench, with and without a planted SRAM fault, pass on the slice's routed
 netlist (``build/signoff/lsq_slice/report.json``, items ``final/test=bist`` and
-``final/test=bist_fault``). They were not run on the top's hand-off netlist.
+``final/test=bist_fault``) and on the top's routed netlist with the slices' (the sign-off's gate
+simulation of the top, 24 of 24 items, in the run log of ``build/signoff/lsq_top``).
 
 10 Views
 ========

@@ -133,15 +133,51 @@ t10              top        routed ECO, trial      n/a              n/a         
 ci-14            both       CI dry run             -200.2 (route)   n/a          -28.6     3,236       passed in 1 h 26 min 22 s at
                                                                                                        9177adf, top's route as
                                                                                                        top-route-11's, one call
+base-slice       slice      placement, views       n/a              n/a          n/a       n/a         frozen RTL at 0ab1819: 66.9%
+                                                                                                       placed, for comparison
+final-5          slice      GDS and views          -4.5             -0.02        +5.7      0 DRC       fill hold, make at bb98096,
+                                                                                                       69.2% placed
+signoff-slice-6  slice      whole sign-off         +10.5            0            +4.1      0 DRC       SIGNOFF PASS, recorded, old
+                                                                                                       bench
+top-try-1        top        placement, stopped     -88.4 / -141.6   n/a          +8.2      8,580       arbiter read the grant
+                                                                                                       register, make at 190b049
+top-route-12     top        routed ECO, stalled    -253.2 (GR)      -191.83      -11.5     9,658       route clean in two calls,
+                                                                                                       ECO 21,381 violations
+top-route-13     top        global route, stopped  -299.4 (GR)      -202.79      -3.4      33,199      hold 30 ps at the tree,
+                                                                                                       18,419 hold buffers
+eco-all          top        routed ECO, failed     n/a              n/a          n/a       n/a         every net routed again:
+                                                                                                       8,933 violations
+t11 to t11g      top        routed ECO, trials     n/a              n/a          n/a       n/a         hold repairs at 5 and 0 ps:
+                                                                                                       600 to 2,647 violations
+t11g2            top        routed ECO, trial      n/a              n/a          n/a       n/a         36 delay cells, 0
+                                                                                                       violations, not taken
+top-route-14     top        GDS and views          -122.4           -4.45        -7.5      9,658       no routed hold repair,
+                                                                                                       16,674 SLVT, make at 6361ddc
+top-g-1          top        layout checks          -112.1           -2.50        -7.8      n/a         hold 59 ends, VSS 2.59%,
+                                                                                                       gatesim 24/24; audit unfinished
+top-drc-7        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-14, 50 min
+ci-15            both       CI dry run             -253.2 (route)   n/a          -11.5     9,658       passed in 1 h 1 min 7 s at
+                                                                                                       423c9cc, beside top-g-1
+top-g-own        top        own checks             -109.8 (flat)    -14.43       -9.1      n/a         flat hold misses, SLVT
+                                                                                                       17.7%, sims pass
+top-g-3          top        bench, mutants         n/a              n/a          n/a       n/a         29/30 and 19/20 with the
+                                                                                                       extended barrier_order
+signoff-slice-7  slice      whole sign-off         +10.5            0            +4.1      0 DRC       SIGNOFF PASS, recorded,
+                                                                                                       bench of acc9c5a
+top-g-4          top        drop, levels, goals    n/a              n/a          n/a       n/a         VSS 2.6011%, 1.25x 3.517%;
+                                                                                                       levels and goals pass
+ci-16            both       CI dry run             -253.2 (route)   n/a          -11.5     9,658       passed in 54 min 52 s at
+                                                                                                       acc9c5a
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
-``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-5 and
+``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-7 and
 top-whole-3, as the sign-off command's ``--record`` option writes them. The run records are
 "First trial of both levels at full size" (through bench-2), "Entry count, RTL freeze and the
 first routed slice" (slice-place-4 to gatesim-2), "Slice timing closure and the top's first
 routed layout" (final-2 to bench-4), "Spine congestion of the top and its first clean route"
 (top-route-5 to top-layout-1), "Closure runs of the top: buses, ports, grid and audits"
 (top-new-1 to top-levels-2), "Texture fences, design rules on extracted wires and the top's
-audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top-flavour-t1)
-and "Straps at half the rail run in the top's south rows" (band-1 to ci-14); the
+audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top-flavour-t1),
+"Straps at half the rail run in the top's south rows" (band-1 to ci-14) and "Barrier
+completion, fill hold and checks in shift mode" (from base-slice); the
 drop of both levels is in "Static drop of both levels at 1.25 times peak power".

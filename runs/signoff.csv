@@ -1,20 +1,20 @@
 name,figure,value
 lsq_slice,bench_accept_pct,100
-lsq_slice,bench_fwd_latency_cycles,11
-lsq_slice,bench_group_return_pct,90.9
-lsq_slice,bench_miss_accept_pct,71.65
-lsq_slice,cell_area_um2,6125.93
+lsq_slice,bench_fwd_latency_cycles,12
+lsq_slice,bench_group_return_pct,99.04
+lsq_slice,bench_miss_accept_pct,70.64
+lsq_slice,cell_area_um2,6271.97
 lsq_slice,core_area_um2,11741.3
 lsq_slice,die_area_um2,11857
 lsq_slice,excepted_endpoints,0
 lsq_slice,exceptions,2
-lsq_slice,hold_slack_ns,0.00961
+lsq_slice,hold_slack_ns,0.004065
 lsq_slice,period_ns,0.8333
-lsq_slice,power_mw,22.8252
-lsq_slice,setup_slack_ns,0.001798
-lsq_slice,synth_cells,28987
-lsq_slice,timed_endpoints,33938
-lsq_slice,wire_length_um,457702
+lsq_slice,power_mw,23.4057
+lsq_slice,setup_slack_ns,0.010493
+lsq_slice,synth_cells,29859
+lsq_slice,timed_endpoints,34992
+lsq_slice,wire_length_um,462504
 lsq_top,bench_accept_pct,100
 lsq_top,bench_fwd_latency_cycles,11
 lsq_top,bench_group_return_pct,90.9
