@@ -15,17 +15,14 @@
 # --------------------------------------------------------------
 
 # Hold repaired on the placement estimate reads about 18 ps worse on the
-# extracted wires, and the routed ECO added 3,232 hold buffers for 1,032
-# endpoints under its 10 ps margin (1,390 for 36 at 0 ps). Neither the
-# incremental route of the nets that they touched nor a new route of
-# every net converged in the port rows and the order unit's rows
-# (top-route-12: 21,381 violations after 8 rounds, 8,933 after two calls
-# of a new route, 2,647 at 0 ps), while the route stage closed there.
-# The routed top therefore gets no hold repair, and keeps the hold that
-# the tree stage repaired; its nets over a slew or capacitance limit are
-# still repaired.
+# extracted wires, so the routed top is repaired to the hold margin again.
+# The incremental route of the nets that this repair touches closed while
+# the slices kept the pins of the frozen layout, and did not converge in
+# the port rows and the order unit's rows when new slice pins had moved
+# the top's congestion there. Every net may still be routed again from
+# the guides, which is left off.
 set eco_route_all        0
-set eco_hold_repair      0
+set eco_hold_repair      1
 
 # --------------------------------------------------------------
 # Faster flavour
