@@ -139,8 +139,7 @@ $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_VIEWS) flow/$(1)/floor
                              $(COMMON_TCL) constraints/$(1)_func.sdc FORCE
 	$$(call stamp,$(call cell_libs,SS) $(DONT_USE))
 
-$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/floorplan.odb $($(1)_VIEWS) flow/$(1)/pdn.tcl flow/$(1)/settings.tcl \
-                       $(wildcard flow/$(1)/pins.tsv) $(COMMON_TCL) FORCE
+$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/floorplan.odb $($(1)_VIEWS) flow/$(1)/pdn.tcl flow/$(1)/settings.tcl $(COMMON_TCL) FORCE
 	$$(call stamp,$(call cell_libs,SS) $(DONT_USE))
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb $($(1)_VIEWS) flow/$(1)/place.tcl flow/$(1)/settings.tcl \

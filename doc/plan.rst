@@ -679,12 +679,6 @@ A texture channel of 12 um offers 437 tracks, so its 272 pins and wires use 62% 
 cannot be spaced at every second track. Even at its smallest height of 50.8 um (section 13),
 a slice offers enough M4 and M6 tracks on its spine edge, and its pins use about 70% of them.
 
-The slice's pins keep the places that its layout at RTL freeze gave them, which the slice's
-flow reads from a table. The top's port registers, row copies and routes are placed against
-these pins, so a change inside the slice leaves the top's floorplan where it was. A slice
-whose pins were placed anew for a changed netlist moved 1,303 of its 1,308 signal pins, and
-the top's global route then overflowed three times as many tracks after the clock tree.
-
 10.7 IR drop split
 ------------------
 

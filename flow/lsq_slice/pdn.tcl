@@ -57,34 +57,13 @@ pdngen
 
 # Every signal pin stands on the west (spine) edge, on M4 and M6 tracks
 # next to each other. The top mirrors the west column of slices, so the
-# same abstract serves all eight. The pins keep the places that the
-# slice's layout at RTL freeze gave them, read from a table, because the
-# top's registers, buffers and routes are placed against them and a new
-# pin order moves the top's congestion. Pins are placed once the grid
-# stands, because an M6 pin under a supply strap has no access for the
-# router.
+# same abstract serves all eight. Pins are placed once the grid stands,
+# because an M6 pin under a supply strap has no access for the router.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set table [open $pin_table]
-set placed 0
-foreach line [split [read $table] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line \t] name layer x y width height
-    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
-        error "pdn: the pin table names $name, which the netlist does not have"
-    }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    incr placed
-}
-close $table
-set signal_pins 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-        incr signal_pins
-    }
-}
-if {$placed != $signal_pins} {
-    error "pdn: the pin table places $placed pins of $signal_pins"
-}
+place_pins -hor_layers $pin_layers -ver_layers M5 \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -corner_avoidance $pin_corner_avoidance \
+    -exclude top:* -exclude bottom:* -exclude right:*
 
 # --------------------------------------------------------------
 # Results

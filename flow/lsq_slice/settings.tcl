@@ -25,7 +25,9 @@ set logic_band         18.0
 set pin_edge           left
 set pin_layers         {M4 M6}
 set pin_spacing_tracks 1
-set pin_table          flow/lsq_slice/pins.tsv
+
+# A pin at a corner draws its wire out past the outline
+set pin_corner_avoidance 1.0
 
 # Taps
 set tap_cell           TAPCELL_ASAP7_75t_L
@@ -59,11 +61,8 @@ set clock_cluster_diameter 40.0
 set sram_master            fakeram7_64x256
 set sram_clock_pin         clk
 
-# The slice's timing view gives the top the flow's worst internal path as
-# its minimum period, so internal setup keeps a margin for the change from
-# the last repair to the final extraction. Hold inside a slice reads a few
-# ps worse in flat timing than alone.
-set setup_margin       5.0
+# Hold inside a slice reads a few ps worse in flat timing than alone
+set setup_margin       0.0
 set hold_margin        10.0
 
 # --------------------------------------------------------------
