@@ -149,6 +149,28 @@ if {!$hold_only} {
 if {![info exists eco_hold_repair] || $eco_hold_repair} {
     repair_hold
 }
+
+# A level without routed hold repair may still put one delay cell before
+# each end that misses its hold margin, where setup leaves room for it.
+# One cell a path touches one net and adds one cell to a row, where the
+# repair's chains of buffers crowded rows that the incremental route
+# could not clear.
+if {[info exists eco_hold_cell]} {
+    set ends [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name $pin]
+        if {[get_property $pin slack_max] < $eco_hold_setup_room} continue
+        dict set ends $name $pin
+    }
+    set count 0
+    dict for {name pin} $ends {
+        insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+        incr count
+    }
+    puts "eco: $count delay cells before ends under $eco_hold_margin ps of hold"
+}
 if {$hold_only} {
     repair_violating_nets
 }

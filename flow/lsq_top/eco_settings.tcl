@@ -15,14 +15,20 @@
 # --------------------------------------------------------------
 
 # Hold repaired on the placement estimate reads about 18 ps worse on the
-# extracted wires, so the routed top is repaired to the hold margin again.
-# The incremental route of the nets that this repair touches closed while
-# the slices kept the pins of the frozen layout, and did not converge in
-# the port rows and the order unit's rows when new slice pins had moved
-# the top's congestion there. Every net may still be routed again from
-# the guides, which is left off.
+# extracted wires. The routed repair put 3,232 buffers on 1,032 ends under
+# its 10 ps margin (1,390 for 36 ends at 0 ps), and neither the incremental
+# route of the nets that they touched nor a new route of every net
+# converged in the port rows and the order unit's rows (top-route-12:
+# 21,381 violations after 8 rounds, 8,933 after two calls of a new route,
+# 2,647 at 0 ps). Each end under the margin gets one delay cell instead,
+# where setup keeps 60 ps for it. The margin covers the sign-off's
+# extraction, which read the worst end 0.3 ps below the flow's, and flat
+# timing, which read it 1.3 ps below the level's own figure.
 set eco_route_all        0
-set eco_hold_repair      1
+set eco_hold_repair      0
+set eco_hold_cell        HB2xp67_ASAP7_75t_L
+set eco_hold_margin      2.0
+set eco_hold_setup_room  60.0
 
 # --------------------------------------------------------------
 # Faster flavour
