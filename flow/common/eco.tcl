@@ -155,11 +155,26 @@ if {![info exists eco_hold_repair] || $eco_hold_repair} {
 # One cell a path touches one net and adds one cell to a row, where the
 # repair's chains of buffers crowded rows that the incremental route
 # could not clear.
+# Paths that start at a hard block's output may take a margin of their
+# own, since the block's fast view and the sign-off read its outputs
+# differently.
 if {[info exists eco_hold_cell]} {
+    set block_margin $eco_hold_margin
+    if {[info exists eco_hold_block_margin]} {
+        set block_margin $eco_hold_block_margin
+    }
     set ends [dict create]
-    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max [expr {max($eco_hold_margin, $block_margin)}] \
+                      -group_path_count 2000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port]} continue
+        set start [get_property $path startpoint]
+        set margin $eco_hold_margin
+        if {![get_property $start is_port] && [info exists hard_blocks]
+            && [get_property [get_cells -of_objects $start] ref_name] in $hard_blocks} {
+            set margin $block_margin
+        }
+        if {[get_property $path slack] >= $margin} continue
         set name [get_full_name $pin]
         if {[get_property $pin slack_max] < $eco_hold_setup_room} continue
         dict set ends $name $pin
@@ -169,7 +184,7 @@ if {[info exists eco_hold_cell]} {
         insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
         incr count
     }
-    puts "eco: $count delay cells before ends under $eco_hold_margin ps of hold"
+    puts "eco: $count delay cells before ends under $eco_hold_margin ps of hold ($block_margin ps behind a block)"
 }
 if {$hold_only} {
     repair_violating_nets

@@ -23,12 +23,16 @@
 # 2,647 at 0 ps). Each end under the margin gets one delay cell instead,
 # where setup keeps 60 ps for it. The margin covers the sign-off's
 # extraction, which read the worst end 0.3 ps below the flow's, and flat
-# timing, which read it 1.3 ps below the level's own figure.
-set eco_route_all        0
-set eco_hold_repair      0
-set eco_hold_cell        HB2xp67_ASAP7_75t_L
-set eco_hold_margin      2.0
-set eco_hold_setup_room  60.0
+# timing, which read it 1.3 ps below the level's own figure. Paths from a
+# slice's outputs take 6 ps, because the slice's fast view gives its
+# outputs a later clock-to-output than the sign-off reads: at 2 ps, five
+# ends in the miss unit's holding rows still missed by up to 0.7 ps.
+set eco_route_all          0
+set eco_hold_repair        0
+set eco_hold_cell          HB2xp67_ASAP7_75t_L
+set eco_hold_margin        2.0
+set eco_hold_block_margin  6.0
+set eco_hold_setup_room    60.0
 
 # --------------------------------------------------------------
 # Faster flavour
