@@ -77,9 +77,11 @@ the sign-off configuration.
 The slice has only ``core_clk``. The fabric domain has no reset (section 12).
 
 Synthesis, placement, the clock tree and every repair use LVT cells only. The top's hold is
-repaired at the clock tree stage alone. Its routed ECO stage repairs only nets over a slew or
-capacitance limit, because the hold buffers that a routed repair adds could not be routed in
-the port rows and the order unit's rows (run record of the fill hold). Once that stage has routed
+repaired at the clock tree stage to 10 ps on placement wires. Its routed ECO stage then puts one
+delay cell (HB2xp67) before each endpoint under 2 ps of hold on the extracted wires, where setup
+keeps 60 ps for it, and repairs the nets over a slew or capacitance limit. The chains of hold
+buffers that a routed repair adds could not be routed in the port rows and the order unit's
+rows, and one cell a path touches only the net into its endpoint. Once that stage has routed
 again, each LVT cell on the worst path to every endpoint
 that misses setup, or meets it by less than 10 ps, takes its SLVT twin, round after round until
 the worst path reaches that margin or has no LVT cell left. A twin has its LVT cell's footprint,

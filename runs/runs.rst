@@ -168,16 +168,48 @@ top-g-4          top        drop, levels, goals    n/a              n/a         
                                                                                                        levels and goals pass
 ci-16            both       CI dry run             -253.2 (route)   n/a          -11.5     9,658       passed in 54 min 52 s at
                                                                                                        acc9c5a
+pins-slice       slice      GDS and views          -6.8             -0.01        +9.5      0 DRC       frozen pin places, 5 ps inner
+                                                                                                       margin, 68.8% placed
+signoff-slice-8  slice      whole sign-off,        n/a              n/a          n/a       0 DRC       slack, audit, drop, bench
+                            stopped                                                                    passed; stopped, not taken
+pins-top         top        detailed route         -105.9 (cts)     -12.36       +0.95     18,532      1,510 router violations
+                                                                                                       after three calls
+virtual-slice    slice      detailed route         +28.9 (place)    0            n/a       n/a         no kept placement repair,
+                                                                                                       68.3%, 22 violations
+virtual-top      top        global route           -749 / -1,841    -121.78      +9.1      n/a         no kept placement repair,
+                                                                                                       stopped
+final-5          slice      GDS and views          -4.5             -0.02        +5.7      0 DRC       built again by make at
+                                                                                                       44bb2b2, views equal
+signoff-slice-9  slice      whole sign-off         +10.5            0            +4.1      0 DRC       SIGNOFF PASS, recorded
+top-route-15     top        GDS and views          -122.4           -4.50        +1.9      9,658       62 delay cells at 2 ps,
+                                                                                                       make at 44bb2b2
+top-h-1          top        layout checks          -112.1           -2.52        -0.7      n/a         hold 5 ends behind slice 2,
+                                                                                                       VSS 2.60%
+top-drc-8        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-15
+top-route-16     top        GDS and views          -123.3           -4.52        +2.5      9,658       115 delay cells, 6 ps behind
+                                                                                                       slices
+top-i-2          top        layout checks          -112.9           -2.52        +1.5      n/a         hold met in both modes,
+                                                                                                       gatesim 24/24, 20 passed
+top-i-slack      top        slack check            -112.9           -2.52        +1.5      n/a         open rows only, with the
+                                                                                                       current pending list
+top-i-drc        top        DRC                    n/a              n/a          n/a       n/a         clean on top-route-16
+top-i-ir         top        power, drop, levels    n/a              n/a          n/a       n/a         VSS 2.6011%, 237.23 mW,
+                                                                                                       levels pass
+top-i-own        top        own checks             -110.6 (flat)    -14.31       +1.1      n/a         flat hold met, SLVT 17.7%,
+                                                                                                       sims pass
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
-``signoff.csv`` holds the main figures of the whole sign-off runs signoff-slice-7 and
-top-whole-3, as the sign-off command's ``--record`` option writes them. The run records are
+``signoff.csv`` holds the main figures of the sign-off runs signoff-slice-9 and top-i-2, as the
+sign-off command's ``--record`` option writes them. Its top power of 49.99 mW counts the top
+alone, because top-i-2 ran in a checkout beside which no slice run stood; top-i-ir reads
+237.23 mW with the slices. The run records are
 "First trial of both levels at full size" (through bench-2), "Entry count, RTL freeze and the
 first routed slice" (slice-place-4 to gatesim-2), "Slice timing closure and the top's first
 routed layout" (final-2 to bench-4), "Spine congestion of the top and its first clean route"
 (top-route-5 to top-layout-1), "Closure runs of the top: buses, ports, grid and audits"
 (top-new-1 to top-levels-2), "Texture fences, design rules on extracted wires and the top's
 audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top-flavour-t1),
-"Straps at half the rail run in the top's south rows" (band-1 to ci-14) and "Barrier
-completion, fill hold and checks in shift mode" (from base-slice); the
+"Straps at half the rail run in the top's south rows" (band-1 to ci-14), "Barrier
+completion, fill hold and checks in shift mode" (base-slice to ci-16) and "Hold of the routed
+top, and the slices' pins" (from pins-slice); the
 drop of both levels is in "Static drop of both levels at 1.25 times peak power".

@@ -16,20 +16,20 @@ lsq_slice,synth_cells,29859
 lsq_slice,timed_endpoints,34992
 lsq_slice,wire_length_um,462504
 lsq_top,bench_accept_pct,100
-lsq_top,bench_fwd_latency_cycles,11
-lsq_top,bench_group_return_pct,90.9
-lsq_top,bench_miss_accept_pct,71.65
-lsq_top,cell_area_um2,14430
+lsq_top,bench_fwd_latency_cycles,12
+lsq_top,bench_group_return_pct,99.04
+lsq_top,bench_miss_accept_pct,70.64
+lsq_top,cell_area_um2,14642.2
 lsq_top,core_area_um2,83132.2
 lsq_top,die_area_um2,132973
 lsq_top,die_aspect,2
 lsq_top,excepted_endpoints,228
 lsq_top,exceptions,8
-lsq_top,hold_slack_ns,0.001519
+lsq_top,hold_slack_ns,0.001495
 lsq_top,max_delays_ns,0.8333
 lsq_top,period_ns,0.8333
-lsq_top,power_mw,229.031
-lsq_top,setup_slack_ns,-0.164519
-lsq_top,synth_cells,51211
+lsq_top,power_mw,49.9879
+lsq_top,setup_slack_ns,-0.11291
+lsq_top,synth_cells,54555
 lsq_top,timed_endpoints,81350
-lsq_top,wire_length_um,1.84238e+06
+lsq_top,wire_length_um,1.92387e+06
