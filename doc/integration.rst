@@ -13,11 +13,11 @@ to the east edge. Ports, handshakes and semantics are given in the interface spe
 and the floorplan and clocking in the specification, sections 11 and 13.
 
 The block is not signed off. The slice passes its whole sign-off run. The top is routed without
-router violations, but it misses setup by 112.1 ps at SS and hold by 7.8 ps at FF, and its
-static drop on VSS exceeds its share (section 7). Every open item stands in ``signoff/pending``, and the README gives the
-status. The views of this release are those of section 10, and every figure in these notes is
-read from a file that the build writes, which is named beside it under the default build
-folder ``build/``.
+router violations and meets hold at every corner, but it misses setup by 112.9 ps at SS, and its
+static drop on VSS exceeds its share (section 7). Every open item stands in
+``signoff/pending``, and the README gives the status. The views of this release are those of
+section 10, and every figure in these notes is read from a file that the build writes, which is
+named beside it under the default build folder ``build/``.
 
 2 Partners
 ==========

@@ -104,9 +104,10 @@ routed its 261 touched nets clean in two router calls. The flow's final report r
 The whole set of checks ran on top-route-16 in three runs, top-i-2 (all but the DRC and the
 timing audit, in a checkout of commit 44bb2b2 with the ECO change of commit 1c9186c), top-i-drc
 and top-i-audit, and the drop, power and levels checks again as top-i-ir in the main checkout,
-beside the slice's own run signoff-slice-9. Run top-i-2 failed its slack check only on the hold
-row that its pending list still held, and a slack run with the current list (top-i-slack) reads
-the open items alone.
+beside the slice's own run signoff-slice-9. In top-i-2 the levels check failed and the drop
+counted no slice power (VSS 2.11% on 49.99 mW), because no slice run had judged that checkout's
+copy of the slice GDS. Run top-i-2 also failed its slack check on the hold row that its pending
+list still held, and a slack run with the current list (top-i-slack) reads the open items alone.
 
 =======================================  ==========================  ==========================
 Check (sign-off)                         top-g-1 (top-route-14)      top-route-16
@@ -121,7 +122,7 @@ Gate simulation                          24 of 24                    24 of 24
 Mutants                                  29/30, 19/20 (top-g-3)      29/30, 19/20
 Equivalence, LVS, routing, electrical    pass                        pass
 DRC                                      clean (top-drc-7)           clean (top-i-drc)
-Timing audit                             not finished                AUDIT
+Timing audit                             not finished                not finished
 =======================================  ==========================  ==========================
 
 Lines of the sign-off's reports (top-i-slack, top-i-2, top-i-own)::
@@ -136,12 +137,18 @@ Lines of the sign-off's reports (top-i-slack, top-i-2, top-i-own)::
     PASS  hold   shift FF  WNS 1.1 ps  TNS 0.0 ps
     OPEN  setup  func  SS  WNS -110.6 ps  TNS -14309.0 ps (listed as pending)
 
-The layout picture ``img/lsq_top_final.png`` now shows top-route-16. The worst hold paths at FF now end in the miss unit's holding rows behind the ingress register
-(+1.5 ps) and inside the order unit. The setup miss reads 0.8 ps worse than on top-route-14, at the same endpoint, and one more
-endpoint misses. The
-scan shift simulation (1,184 shift edges through 112 chains, 81,582 flops) and the four-state
-reset simulation pass on both levels' sign-off netlists, every port group is within its
-distance, and the SLVT share is 17.7% (16,693 of 94,354 cells).
+The timing audit top-i-audit ran one run for its four checks. Its port searches in the
+functional mode took 1 h 37 min after 17 minutes of timing at three corners in both modes, and
+those in the shift mode, which followed, had not finished when this work landed, so clocks,
+sdc, constrained and exceptions were not judged on top-route-16. Four separate runs of one
+check each, started on top-route-15, made the same searches each and were stopped.
+
+The layout picture ``img/lsq_top_final.png`` now shows top-route-16. The worst hold paths at FF
+now end in the miss unit's holding rows behind the ingress register (+1.5 ps) and inside the
+order unit. The setup miss reads 0.8 ps worse than on top-route-14, at the same endpoint, and
+one more endpoint misses. The scan shift simulation (1,184 shift edges through 112 chains,
+81,582 flops) and the four-state reset simulation pass on both levels' sign-off netlists, every
+port group is within its distance, and the SLVT share is 17.7% (16,693 of 94,354 cells).
 
 5 Open
 ======
@@ -150,14 +157,16 @@ Hold is met again at every corner in both modes, at the level and in flat timing
 figures of the frozen RTL's layout are not reached, and stand in ``signoff/pending``: setup at
 the top (-112.9 ps against -52.3 ps, and 0.8 ps worse than top-route-14's), the minimum period
 at the slices' clock pins (-1.3 ps), the VSS drop, the spine's rows after placement (71.9%
-against 69.7%) and the slice's placed utilization (69.2% against its band's 67%). Three
-attempts at the top's crowding in this round, the frozen pin places, placement without its
-kept repair at both levels, and the hold mend on the routed database, moved none of them. A
-slice repaired to 5 ps of inner setup gave a timing view that meets the period (821.2 ps), but
-it needs a new layout of the top, which the runs above show to come out as crowded as before or
-more. No top layout of this round was built by make at the final commit: top-route-16 was built
-by make in a checkout of commit 44bb2b2 with the routed ECO script and settings of commit
-1c9186c, whose settings file differs from it only in comments and spacing, and it was not built again. No
-CI dry run was made after commit acc9c5a; the pending list's flow rows were checked against
+against 69.7%) and the slice's placed utilization (69.2% against its band's 67%). The attempts
+of this round at the top's crowding, the frozen pin places and placement without its kept
+repair at both levels, moved none of them. A slice repaired to 5 ps of inner setup gave a
+timing view that meets the period (821.2 ps), but it needs a new layout of the top, which the
+runs above show to come out as crowded as before or more.
+
+No top layout of this round was built by make at the final commit. Top-route-16 was built by
+make in a checkout of commit 44bb2b2 with the routed ECO script and settings of commit 1c9186c,
+whose settings file differs from it only in comments and spacing, and it was not built again.
+No CI dry run was made after commit acc9c5a. The pending list's flow rows were checked against
 the build's own slice and route reports with the CI scripts (check_pending.py and
-check_route.py pass or list every item).
+check_route.py pass or list every item). ``make handoff`` was not run on top-route-16, and the
+timing audit was not judged on it (section 4).

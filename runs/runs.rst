@@ -197,6 +197,8 @@ top-i-ir         top        power, drop, levels    n/a              n/a         
                                                                                                        levels pass
 top-i-own        top        own checks             -110.6 (flat)    -14.31       +1.1      n/a         flat hold met, SLVT 17.7%,
                                                                                                        sims pass
+top-i-audit      top        timing audit,          n/a              n/a          n/a       n/a         func searches done in 1 h
+                            unfinished                                                                 37 min, shift not finished
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the sign-off runs signoff-slice-9 and top-i-2, as the
