@@ -283,6 +283,105 @@ $(TOP_DIR)/lsq_top_SS.lib $(TOP_DIR)/lsq_top_TT.lib $(TOP_DIR)/lsq_top_FF.lib: $
 	@test -f $@
 
 # --------------------------------------------------------------
+# ECO on the routed slice
+# --------------------------------------------------------------
+
+# The slice's timing view gives the top the flow's worst inner path as its
+# minimum period. The ECO (eco/slice_period.tcl) gives the cells on the
+# slice's late inner paths their SLVT twins in a copy of the routed slice
+# that make builds, with no cell or wire moved. The top's routed layout
+# stays as make builds it, and its GDS takes the changed slice. Outside
+# CI; signoff/lsq_slice_eco.toml and signoff/lsq_top_eco.toml judge the
+# result, with the specification's limits and each a [frozen] table.
+ECO_DIR   := $(BUILD)/eco
+ECO_SLICE := $(ECO_DIR)/lsq_slice
+ECO_TOP   := $(ECO_DIR)/lsq_top
+ECO_VT    := SLVT
+
+.PHONY: eco eco-slice eco-top
+
+eco: eco-slice eco-top
+
+eco-slice: $(ECO_SLICE)/lsq_slice.lef $(ECO_SLICE)/final.gds
+
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/lsq_top.lef
+
+$(ECO_SLICE)/final.odb: $(BUILD)/lsq_slice/final.odb $(BUILD)/lsq_slice/final.spef eco/slice_period.tcl \
+                        flow/common/eco_steps.tcl flow/common/stage.tcl flow/lsq_slice/settings.tcl \
+                        $(COMMON_TCL) constraints/lsq_slice_func.sdc $(FAST_MACRO_LIB)
+	@mkdir -p $(@D)
+	LEVEL=lsq_slice BUILD_DIR=$(BUILD)/lsq_slice ECO_DIR=$(ECO_SLICE) \
+	CELL_LIBS="$(call cell_libs,SS)" FAST_CELL_LIBS="$(call cell_libs,FF)" FAST_MACRO_LIBS=$(FAST_MACRO_LIB) \
+	SWAP_CELL_LEF=$(call swap_lef,$(ECO_VT)) SWAP_CELL_LIBS="$(call swap_libs,SS,$(ECO_VT))" \
+	FAST_SWAP_CELL_LIBS="$(call swap_libs,FF,$(ECO_VT))" PNR_DONT_USE="$(DONT_USE)" \
+	$(RUN_PNR) eco/slice_period.tcl 2>&1 | tee $(ECO_SLICE)/eco.log
+
+$(ECO_SLICE)/final.def $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef: $(ECO_SLICE)/final.odb
+	@test -f $@
+
+# The views, each corner in a session of its own, from the same
+# constraints as the slice's own views
+$(ECO_SLICE)/lsq_slice.lef: $(ECO_SLICE)/final.odb $(ABSTRACT_DIR)/abstract.sdc flow/common/abstract.tcl \
+                            flow/common/kit.tcl
+	$(foreach corner,$(CORNERS),\
+	LEVEL=lsq_slice BUILD_DIR=$(ECO_SLICE) CORNER=$(corner) \
+	CELL_LIBS="$(call cell_libs,$(corner)) $(call swap_libs,$(corner),$(ECO_VT))" \
+	PNR_DONT_USE="$(DONT_USE)" ABSTRACT_SDC=$(ABSTRACT_DIR)/abstract.sdc ABSTRACT_FROM=final \
+	$(RUN_PNR) flow/common/abstract.tcl 2>&1 | tee $(ECO_SLICE)/abstract_$(corner).log;)
+
+$(ECO_SLICE)/lsq_slice_SS.lib $(ECO_SLICE)/lsq_slice_TT.lib $(ECO_SLICE)/lsq_slice_FF.lib: $(ECO_SLICE)/lsq_slice.lef
+	@test -f $@
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd design=lsq_slice -rd def_file=$(ECO_SLICE)/final.def \
+	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(call swap_lef,$(ECO_VT)) $(MACRO_LEF)" \
+	    -rd gds_files="$(CELL_GDS) $(call swap_gds,$(ECO_VT))" -rd empty_cells="$(EMPTY_GDS_CELLS)" \
+	    -rd out_file=$@ 2>&1 | tee $(ECO_SLICE)/gds.log
+
+# The top's routed database after its routed ECO stage, with earlier
+# clocks for the registers that drive the slices from afar
+# (eco/top_skew.tcl), then the flow's swap and finish stages and the
+# top's views, against the slice after its ECO
+define eco_top_stage
+	LEVEL=lsq_top BUILD_DIR=$(ECO_TOP) CELL_LIBS="$(call cell_libs,SS)" PNR_DONT_USE="$(DONT_USE)" \
+	FAST_CELL_LIBS="$(call cell_libs,FF)" FAST_MACRO_LIBS=$(FAST_MACRO_LIB) \
+	$(call swap_env,lsq_top,SS) FAST_SWAP_CELL_LIBS="$(call swap_libs,FF,$(lsq_top_SWAP_VT))" \
+	$(RUN_PNR) $(1) 2>&1 | tee $(ECO_TOP)/$(2).log
+endef
+
+$(ECO_TOP)/eco.odb: $(BUILD)/lsq_top/eco.odb $(ECO_SLICE)/lsq_slice.lef $(ECO_SLICE)/lsq_slice_SS.lib \
+                    eco/top_skew.tcl flow/lsq_top/settings.tcl flow/lsq_top/eco_settings.tcl $(COMMON_TCL) \
+                    constraints/lsq_top_func.sdc $(FAST_MACRO_LIB)
+	@mkdir -p $(@D)
+	cp $(BUILD)/lsq_top/eco.odb $(ECO_TOP)/routed.odb
+	ECO_STEP=clocks $(call eco_top_stage,eco/top_skew.tcl,skew)
+	ECO_STEP=hold $(call eco_top_stage,eco/top_skew.tcl,eco)
+
+$(ECO_TOP)/swaps.tsv: $(ECO_TOP)/eco.odb flow/common/swap.tcl flow/common/eco_steps.tcl
+	$(call eco_top_stage,flow/common/swap.tcl,swap)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/swaps.tsv flow/common/finish.tcl
+	$(call eco_top_stage,flow/common/finish.tcl,finish)
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb
+	@test -f $@
+
+$(ECO_TOP)/lsq_top.lef: $(ECO_TOP)/final.odb $(TOP_DIR)/abstract.sdc flow/lsq_top/abstract.tcl
+	$(foreach corner,$(CORNERS),\
+	LEVEL=lsq_top BUILD_DIR=$(ECO_TOP) CORNER=$(corner) CELL_LIBS="$(call cell_libs,$(corner))" \
+	$(call swap_env,lsq_top,$(corner)) \
+	PNR_DONT_USE="$(DONT_USE)" ABSTRACT_SDC=$(TOP_DIR)/abstract.sdc \
+	$(RUN_PNR) flow/lsq_top/abstract.tcl 2>&1 | tee $(ECO_TOP)/abstract_$(corner).log;)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds $(ECO_SLICE)/lsq_slice.lef flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd design=lsq_top -rd def_file=$(ECO_TOP)/final.def \
+	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(call swap_lef,$(lsq_top_SWAP_VT)) $(MACRO_LEF) $(ECO_SLICE)/lsq_slice.lef" \
+	    -rd gds_files="$(CELL_GDS) $(call swap_gds,$(lsq_top_SWAP_VT)) $(ECO_SLICE)/final.gds" \
+	    -rd empty_cells="$(EMPTY_GDS_CELLS)" -rd out_file=$@ 2>&1 | tee $(ECO_TOP)/gds.log
+
+# --------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------
 
