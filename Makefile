@@ -289,18 +289,17 @@ $(TOP_DIR)/lsq_top_SS.lib $(TOP_DIR)/lsq_top_TT.lib $(TOP_DIR)/lsq_top_FF.lib: $
 # The slice's timing view gives the top the flow's worst inner path as its
 # minimum period. The ECO (eco/slice_period.tcl) gives the cells on the
 # slice's late inner paths their SLVT twins in a copy of the routed slice
-# that make builds, with no cell or wire moved. The top's routed layout
-# stays as make builds it, and its GDS takes the changed slice. Outside
-# CI; signoff/lsq_slice_eco.toml and signoff/lsq_top_eco.toml judge the
-# result, with the specification's limits and each a [frozen] table.
+# that make builds, with no cell or wire moved (make eco-slice). The top's
+# routed layout stays as make builds it, and its GDS and views take the
+# changed slice (make eco-top). Outside CI; signoff/lsq_slice_eco.toml and
+# signoff/lsq_top_eco.toml judge the result, with the specification's
+# limits and each a [frozen] table.
 ECO_DIR   := $(BUILD)/eco
 ECO_SLICE := $(ECO_DIR)/lsq_slice
 ECO_TOP   := $(ECO_DIR)/lsq_top
 ECO_VT    := SLVT
 
-.PHONY: eco eco-slice eco-top
-
-eco: eco-slice eco-top
+.PHONY: eco-slice eco-top
 
 eco-slice: $(ECO_SLICE)/lsq_slice.lef $(ECO_SLICE)/final.gds
 
@@ -339,35 +338,20 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def flow/common/gds.py
 	    -rd gds_files="$(CELL_GDS) $(call swap_gds,$(ECO_VT))" -rd empty_cells="$(EMPTY_GDS_CELLS)" \
 	    -rd out_file=$@ 2>&1 | tee $(ECO_SLICE)/gds.log
 
-# The top's routed database after its routed ECO stage, with earlier
-# clocks for the registers that drive the slices from afar
-# (eco/top_skew.tcl), then the flow's swap and finish stages and the
-# top's views, against the slice after its ECO
-define eco_top_stage
-	LEVEL=lsq_top BUILD_DIR=$(ECO_TOP) CELL_LIBS="$(call cell_libs,SS)" PNR_DONT_USE="$(DONT_USE)" \
-	FAST_CELL_LIBS="$(call cell_libs,FF)" FAST_MACRO_LIBS=$(FAST_MACRO_LIB) \
-	$(call swap_env,lsq_top,SS) FAST_SWAP_CELL_LIBS="$(call swap_libs,FF,$(lsq_top_SWAP_VT))" \
-	$(RUN_PNR) $(1) 2>&1 | tee $(ECO_TOP)/$(2).log
-endef
-
-$(ECO_TOP)/eco.odb: $(BUILD)/lsq_top/eco.odb $(ECO_SLICE)/lsq_slice.lef $(ECO_SLICE)/lsq_slice_SS.lib \
-                    eco/top_skew.tcl flow/lsq_top/settings.tcl flow/lsq_top/eco_settings.tcl $(COMMON_TCL) \
-                    constraints/lsq_top_func.sdc $(FAST_MACRO_LIB)
+# The top's routed layout as make builds it, with the slice after its ECO:
+# its database, DEF, netlist and parasitics are copied unchanged, its GDS
+# takes the changed slice, and its views are written against the slice's
+# new views.
+$(ECO_TOP)/final.odb: $(BUILD)/lsq_top/final.odb $(BUILD)/lsq_top/final.def $(BUILD)/lsq_top/final.v \
+                      $(BUILD)/lsq_top/final.spef $(BUILD)/lsq_top/final.sdc
 	@mkdir -p $(@D)
-	cp $(BUILD)/lsq_top/eco.odb $(ECO_TOP)/routed.odb
-	ECO_STEP=clocks $(call eco_top_stage,eco/top_skew.tcl,skew)
-	ECO_STEP=hold $(call eco_top_stage,eco/top_skew.tcl,eco)
-
-$(ECO_TOP)/swaps.tsv: $(ECO_TOP)/eco.odb flow/common/swap.tcl flow/common/eco_steps.tcl
-	$(call eco_top_stage,flow/common/swap.tcl,swap)
-
-$(ECO_TOP)/final.odb: $(ECO_TOP)/swaps.tsv flow/common/finish.tcl
-	$(call eco_top_stage,flow/common/finish.tcl,finish)
+	cp $(addprefix $(BUILD)/lsq_top/final.,odb def v spef sdc) $(@D)/
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb
 	@test -f $@
 
-$(ECO_TOP)/lsq_top.lef: $(ECO_TOP)/final.odb $(TOP_DIR)/abstract.sdc flow/lsq_top/abstract.tcl
+$(ECO_TOP)/lsq_top.lef: $(ECO_TOP)/final.odb $(TOP_DIR)/abstract.sdc flow/lsq_top/abstract.tcl \
+                         $(ECO_SLICE)/lsq_slice.lef $(ECO_SLICE)/lsq_slice_SS.lib
 	$(foreach corner,$(CORNERS),\
 	LEVEL=lsq_top BUILD_DIR=$(ECO_TOP) CORNER=$(corner) CELL_LIBS="$(call cell_libs,$(corner))" \
 	$(call swap_env,lsq_top,$(corner)) \
@@ -588,11 +572,16 @@ model:
 # slice's run. The project's own checks then read what the command wrote.
 # Every step runs even after another has failed, so that one run lists
 # all the work that is left.
+# make eco-checks runs the project's own checks on the ECO's layouts and
+# their sign-off runs instead.
 CHECK_OUT       := $(BUILD)/checks
-SIGNOFF_OUT      = $(BUILD)/signoff/$(1)
+SIGNOFF_RUN_lsq_slice ?= lsq_slice
+SIGNOFF_RUN_lsq_top   ?= lsq_top
+ROUTED_DIR      ?= $(BUILD)
+SIGNOFF_OUT      = $(BUILD)/signoff/$(SIGNOFF_RUN_$(1))
 SIGNOFF_NETLIST  = $(call SIGNOFF_OUT,$(1))/layout/final.v
 SIGNOFF_SPEF     = $(call SIGNOFF_OUT,$(1))/parasitics/$(2).spef
-ROUTED_DB        = $(BUILD)/$(1)/final.odb
+ROUTED_DB        = $(ROUTED_DIR)/$(1)/final.odb
 
 .PHONY: signoff own-checks flat-timing slvt-share ir-margin check-routed check-ports clock-slew signoff-sims
 
@@ -610,6 +599,11 @@ signoff:
 	echo "make signoff: every step passed or is listed as pending"
 
 own-checks: flat-timing slvt-share ir-margin check-routed check-ports clock-slew signoff-sims
+
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) -k own-checks SIGNOFF_RUN_lsq_slice=lsq_slice_eco SIGNOFF_RUN_lsq_top=lsq_top_eco ROUTED_DIR=$(ECO_DIR) \
+	    CHECK_OUT=$(BUILD)/checks-eco
 
 # Flat timing of the top with every slice netlist and its parasitics, one
 # mode and corner in each session
