@@ -292,8 +292,8 @@ $(TOP_DIR)/lsq_top_SS.lib $(TOP_DIR)/lsq_top_TT.lib $(TOP_DIR)/lsq_top_FF.lib: $
 # that make builds, with no cell or wire moved (make eco-slice). The top's
 # routed layout stays as make builds it, and its GDS and views take the
 # changed slice (make eco-top). Outside CI; signoff/lsq_slice_eco.toml and
-# signoff/lsq_top_eco.toml judge the result, with the specification's
-# limits and each a [frozen] table.
+# signoff/lsq_top_eco.toml judge the result with the specification's
+# limits, the slice's with a [frozen] table against the routed slice.
 ECO_DIR   := $(BUILD)/eco
 ECO_SLICE := $(ECO_DIR)/lsq_slice
 ECO_TOP   := $(ECO_DIR)/lsq_top
@@ -447,24 +447,26 @@ $(BUMP_PICTURE): power/bumps.csv scripts/bump_picture.py $(BUILD)/lsq_top/pdn.od
 # SPEF serves all three corners. The mode constraints are those of
 # constraints/, and the functional ones are also given as the finish stage
 # wrote them, with the reference pins of the port delays filled in.
-HANDOFF := $(BUILD)/handoff
+# make eco-handoff takes them from the ECO's outputs instead.
+HANDOFF      ?= $(BUILD)/handoff
+HANDOFF_FROM ?= $(BUILD)
 
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
                 $(1)_func.sdc $(1)_shift.sdc $(1)_func_final.sdc $(1).def $(1).odb $(1)_views.rpt
 
 define level_handoff
 
-$(HANDOFF)/$(1)/$(1).gds:            $(BUILD)/$(1)/final.gds
-$(HANDOFF)/$(1)/$(1).lef:            $(BUILD)/$(1)/$(1).lef
-$(HANDOFF)/$(1)/$(1).v:              $(BUILD)/$(1)/final.v
-$(HANDOFF)/$(1)/$(1).spef:           $(BUILD)/$(1)/final.spef
-$(HANDOFF)/$(1)/$(1).def:            $(BUILD)/$(1)/final.def
-$(HANDOFF)/$(1)/$(1).odb:            $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1).gds:            $(HANDOFF_FROM)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).lef:            $(HANDOFF_FROM)/$(1)/$(1).lef
+$(HANDOFF)/$(1)/$(1).v:              $(HANDOFF_FROM)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).spef:           $(HANDOFF_FROM)/$(1)/final.spef
+$(HANDOFF)/$(1)/$(1).def:            $(HANDOFF_FROM)/$(1)/final.def
+$(HANDOFF)/$(1)/$(1).odb:            $(HANDOFF_FROM)/$(1)/final.odb
 $(HANDOFF)/$(1)/$(1)_func.sdc:       constraints/$(1)_func.sdc
 $(HANDOFF)/$(1)/$(1)_shift.sdc:      constraints/$(1)_shift.sdc
-$(HANDOFF)/$(1)/$(1)_func_final.sdc: $(BUILD)/$(1)/final.sdc
+$(HANDOFF)/$(1)/$(1)_func_final.sdc: $(HANDOFF_FROM)/$(1)/final.sdc
 $(foreach corner,$(CORNERS),
-$(HANDOFF)/$(1)/$(1)_$(corner).lib:  $(BUILD)/$(1)/$(1)_$(corner).lib)
+$(HANDOFF)/$(1)/$(1)_$(corner).lib:  $(HANDOFF_FROM)/$(1)/$(1)_$(corner).lib)
 
 $(addprefix $(HANDOFF)/$(1)/,$(filter-out %_views.rpt,$(call handoff_files,$(1)))):
 	@mkdir -p $$(@D)
@@ -485,8 +487,11 @@ endef
 
 $(foreach level,lsq_slice lsq_top,$(eval $(call level_handoff,$(level))))
 
-.PHONY: handoff
+.PHONY: handoff eco-handoff
 handoff: $(HANDOFF)/lsq_slice/manifest.tsv $(HANDOFF)/lsq_top/manifest.tsv
+
+eco-handoff:
+	$(MAKE) handoff HANDOFF_FROM=$(ECO_DIR) HANDOFF=$(BUILD)/handoff-eco
 
 include tools/equiv.mk
 include tools/sim.mk

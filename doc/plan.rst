@@ -92,6 +92,18 @@ the tree's latency, and with it the mean arrival that the port budgets count fro
 tree builder left them. The swap stops at a fifth of the top's cells, below the specification's
 quarter, which ``make slvt-share`` checks at each level.
 
+The slice's timing view gives the top the slice's worst register-to-register path, as the
+flow's own timer reads it on the extracted wires, as the minimum period at the slice's clock
+pin. The slice's routed database as make builds it misses there by 1.3 ps on one path into the
+dependency matrix, where the sign-off's own timing of the slice meets setup. An ECO on a copy of
+that database (``eco/slice_period.tcl``, ``make eco-slice``) gives each LVT cell on the worst
+path to every register-to-register endpoint under 5 ps of setup its SLVT twin, with paths from
+the slice's inputs and to its outputs left out, so that no cell, fill cell or wire moves and the
+port arcs that the top was laid out against stay as they were. The top's routed database stays
+as make builds it, and its GDS and views take the changed slice (``make eco-top``). Each
+level's result has its own sign-off configuration, ``signoff/LEVEL_eco.toml``, with the same
+limits; the slice's has a ``[frozen]`` table against the routed slice that make builds.
+
 3 Interfaces
 ============
 

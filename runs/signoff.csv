@@ -15,6 +15,22 @@ lsq_slice,setup_slack_ns,0.010493
 lsq_slice,synth_cells,29859
 lsq_slice,timed_endpoints,34992
 lsq_slice,wire_length_um,462504
+lsq_slice_eco,bench_accept_pct,100
+lsq_slice_eco,bench_fwd_latency_cycles,12
+lsq_slice_eco,bench_group_return_pct,99.04
+lsq_slice_eco,bench_miss_accept_pct,70.64
+lsq_slice_eco,cell_area_um2,6271.97
+lsq_slice_eco,core_area_um2,11741.3
+lsq_slice_eco,die_area_um2,11857
+lsq_slice_eco,excepted_endpoints,0
+lsq_slice_eco,exceptions,2
+lsq_slice_eco,hold_slack_ns,0.004056
+lsq_slice_eco,period_ns,0.8333
+lsq_slice_eco,power_mw,23.4062
+lsq_slice_eco,setup_slack_ns,0.016956
+lsq_slice_eco,synth_cells,29859
+lsq_slice_eco,timed_endpoints,34992
+lsq_slice_eco,wire_length_um,462504
 lsq_top,bench_accept_pct,100
 lsq_top,bench_fwd_latency_cycles,12
 lsq_top,bench_group_return_pct,99.04

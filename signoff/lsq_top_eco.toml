@@ -5,8 +5,12 @@
 
 # The top's routed layout is the one that make builds, copied unchanged;
 # its GDS and timing take the slice after the slice's ECO (make eco-top),
-# whose own run is signoff/lsq_slice_eco.toml.
+# whose own run is signoff/lsq_slice_eco.toml. The top's own layout does
+# not change, so this configuration has no [frozen] table: the sign-off
+# refuses a start that is the final layout itself.
 
+# The run takes the level's name, so that the level's pending rows apply.
+name    = "lsq_top"
 include = ["signoff/lsq_top.limits.toml", "signoff/lsq_top.power.toml", "signoff/lsq_top.common.toml"]
 
 [files]
@@ -19,29 +23,3 @@ name = "lsq_slice"
 lef  = "build/eco/lsq_slice/lsq_slice.lef"
 gds  = "build/eco/lsq_slice/final.gds"
 lib  = { slow = "build/eco/lsq_slice/lsq_slice_SS.lib", typical = "build/eco/lsq_slice/lsq_slice_TT.lib", fast = "build/eco/lsq_slice/lsq_slice_FF.lib" }
-
-[frozen]
-start  = "build/lsq_top/final.def"
-keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the top's own layout is the routed one that make builds; only the slice inside it changes"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
