@@ -12,12 +12,12 @@ south edge, the L1 link leaves on the north edge, and the texture bus passes fro
 to the east edge. Ports, handshakes and semantics are given in the interface specification,
 and the floorplan and clocking in the specification, sections 11 and 13.
 
-The block is not signed off. The slice passes its whole sign-off run. The top is routed without
-router violations and meets hold at every corner, but it misses setup by 112.9 ps at SS, and its
-static drop on VSS exceeds its share (section 7). Every open item stands in
-``signoff/pending``, and the README gives the status. The views of this release are those of
-section 10, and every figure in these notes is read from a file that the build writes, which is
-named beside it under the default build folder ``build/``.
+The block is not signed off. The slice after its ECO (section 11) passes its whole sign-off
+run. The top is routed without router violations and meets hold at every corner, but it misses
+setup by 112.9 ps at SS, and its static drop on VSS exceeds its share (section 7). Every open
+item stands in ``signoff/pending``, and the README gives the status. The views of this release
+are those of section 10, and every figure in these notes is read from a file that the build
+writes, which is named beside it under the default build folder ``build/``.
 
 2 Partners
 ==========
@@ -193,14 +193,15 @@ table gives the drop of each level, measured on the same DEF as the hand-off.
 =============  ======  ==========  ==========  =============================================
 Level          Share   VDD         VSS         Report
 =============  ======  ==========  ==========  =============================================
-``lsq_top``    2.0%    1.602%      2.601%      ``build/signoff/lsq_top/report.json``, VSS
-                                               fails
-``lsq_slice``  0.4%    0.269%      0.213%      ``build/signoff/lsq_slice/report.json``, pass
+``lsq_top``    2.0%    1.602%      2.601%      ``build/signoff/lsq_top_eco/report.json``,
+                                               VSS fails
+``lsq_slice``  0.4%    0.269%      0.213%      ``build/signoff/lsq_slice_eco/report.json``,
+                                               pass
 =============  ======  ==========  ==========  =============================================
 
 The top's worst points are the input port buffers on the south edge's first rows. With the
-slice's drop added and scaled by 1.25, the block reaches 2.339% on VDD and 3.517% on VSS against 3%
-(``make ir-margin``).
+slice's drop added and scaled by 1.25, the block reaches 2.339% on VDD and 3.517% on VSS
+against 3% (``make ir-margin``, and ``make eco-checks`` on the ECO's runs).
 
 8 Scan and test modes
 =====================
@@ -277,10 +278,15 @@ File                          Content
 ``manifest.tsv``              sizes, SHA-256 sums and commit
 ============================  =================================================================
 
-The slice uses LVT cells only. The top uses LVT cells and, on the paths that its swap stage
-gave the faster flavour, their SLVT twins, so reading the top's netlist, DEF or GDS needs the
-kit's SLVT LEF, GDS and Liberty beside the LVT ones. The list of swapped cells is
-``build/lsq_top/swaps.tsv``.
+Both levels use LVT cells and, on the paths that the top's swap stage and the slice's ECO gave
+the faster flavour, their SLVT twins, so reading either level's netlist, DEF or GDS needs the
+kit's SLVT LEF, GDS and Liberty beside the LVT ones. The lists of swapped cells are
+``build/lsq_top/swaps.tsv`` and ``build/eco/lsq_slice/swaps.tsv``.
+
+``make eco-handoff`` collects the same files from the ECO's outputs in ``build/eco/`` into
+``build/handoff-eco/``: the slice after its ECO, and the top's routed layout as make builds it
+with its GDS and views against that slice. These are the views that the sign-off runs of the
+ECO judged.
 
 The kit has one set of extraction rules, with a single density model, so the extracted wires
 are the same at every corner and one SPEF serves all three. The sign-off's own extraction of
@@ -292,12 +298,22 @@ The mode constraints read the sign-off's procedures in ``/opt/signoff/sdc.tcl`` 
 delays at the mean clock arrival. A tool without it can time the functional mode with
 ``LEVEL_func_final.sdc``.
 
-11 Later ECOs
-=============
+11 ECOs
+=======
 
-An ECO is made on the released database, and the RTL and the flow's scripts stay as they are
+The slice's timing view gives the top the slice's worst register-to-register path, as the
+flow's own timer reads it, as the minimum period at its clock pin. The slice's routed database
+as make builds it reads 834.60 ps there at SS against the period of 833.3 ps, so this release
+carries one ECO, made as described below: ``eco/slice_period.tcl`` (``make eco-slice``) gives
+the 28 LVT cells on the late register-to-register paths of a copy of that database their SLVT
+twins, with no cell, fill cell or wire moved, and its SS view reads 824.37 ps. The top's routed
+database is the one that make builds, copied unchanged into ``build/eco/lsq_top/`` with its GDS
+and views against the changed slice (``make eco-top``). ``signoff/lsq_slice_eco.toml`` and
+``signoff/lsq_top_eco.toml`` judge the two levels.
+
+A later ECO is made on the released database, and the RTL and the flow's scripts stay as they are
 at the released commit, so that ``make`` still rebuilds that database. The released database
-is ``build/handoff/LEVEL/LEVEL.odb``, and its SHA-256 in ``manifest.tsv`` identifies it.
+is ``build/handoff-eco/LEVEL/LEVEL.odb``, and its SHA-256 in ``manifest.tsv`` identifies it.
 
 The ECO is a script of its own that reads the released database and writes its result to a
 folder of its own, never over the stage outputs. It follows the flow's ECO stage

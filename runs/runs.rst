@@ -199,12 +199,43 @@ top-i-own        top        own checks             -110.6 (flat)    -14.31      
                                                                                                        sims pass
 top-i-audit      top        timing audit,          n/a              n/a          n/a       n/a         func searches done in 1 h
                             unfinished                                                                 37 min, shift not finished
+skew-1           top        detailed route,        -254.9 (grt)     -196.36      -23.5     n/a         earlier fill and dispatch
+                            stopped                                                                    gates at the tree, 5,124
+                                                                                                       violations after two calls
+band-4           top        placement, stopped     n/a              n/a          n/a       n/a         no gap for the south band's
+                                                                                                       straps between the pins
+margin-slice     slice      detailed route,        n/a              n/a          n/a       n/a         5 ps setup margin in every
+                            stopped                                                                    repair, 3 to 9 violations
+rebuild-16       top        GDS and views          -123.3           -4.52        +2.5      9,658       top-route-16 built again by
+                                                                                                       make at 93ac3c8, equal
+slice-eco        slice      ECO, views and GDS     -4.5             -0.02        +5.65     0 DRC       28 SLVT twins on 3 inner
+                                                                                                       paths, view 824.37 ps
+slice-eco-t1     slice      frozen, slack, goals   +17.0            0            +4.1      n/a         frozen 19 of 19, slack pass
+skew-2           top        routed ECO, trial      -218.0 (pre-     -161.93      -24.9     n/a         fill and dispatch gates 2
+                                                   swap)                                               buffers earlier, 179 delay
+                                                                                                       cells, 1,980 violations
+skew-3           top        routed ECO, trial      -223.4 (pre-     -157.62      -39.8     n/a         fill gate 3 buffers earlier,
+                                                   swap)                                               105 delay cells, 3,098
+                                                                                                       violations after one call
+top-j-audit      top        timing audit,          n/a              n/a          n/a       n/a         both modes side by side,
+                            stopped                                                                    stopped after about 1 h 30
+                                                                                                       min for the ECO's whole run
+lsq_slice_eco    slice      whole sign-off         +17.0            0            +4.1      0 DRC       SIGNOFF PASS, recorded
+top-eco-1        top        whole sign-off,        n/a              n/a          n/a       n/a         frozen table refused: its
+                            stopped                                                                    start is the final layout
+top-eco-2        top        whole sign-off,        -112.9           -2.52        n/a       n/a         minimum period met; its
+                            stopped                                                                    name kept the pending rows
+                                                                                                       out
+lsq_top_eco      top        whole sign-off         -112.9           -2.52        +1.5      0 DRC       SIGNOFF OPEN, 27 passed,
+                                                                                                       audit passed, recorded
+eco-own          top        own checks             -110.6 (flat)    -14.31       +1.1      n/a         on lsq_top_eco and
+                                                                                                       lsq_slice_eco, sims pass
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
-``signoff.csv`` holds the main figures of the sign-off runs signoff-slice-9 and top-i-2, as the
-sign-off command's ``--record`` option writes them. Its top power of 49.99 mW counts the top
-alone, because top-i-2 ran in a checkout beside which no slice run stood; top-i-ir reads
-237.23 mW with the slices. The run records are
+``signoff.csv`` holds the main figures of the sign-off runs signoff-slice-9 (rows
+``lsq_slice``), lsq_slice_eco (rows ``lsq_slice_eco``) and lsq_top_eco (rows ``lsq_top``, the
+run taking the level's name), as the sign-off command's ``--record`` option writes them; the
+top's power counts each slice with its own run's power. The run records are
 "First trial of both levels at full size" (through bench-2), "Entry count, RTL freeze and the
 first routed slice" (slice-place-4 to gatesim-2), "Slice timing closure and the top's first
 routed layout" (final-2 to bench-4), "Spine congestion of the top and its first clean route"
@@ -212,6 +243,7 @@ routed layout" (final-2 to bench-4), "Spine congestion of the top and its first 
 (top-new-1 to top-levels-2), "Texture fences, design rules on extracted wires and the top's
 audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top-flavour-t1),
 "Straps at half the rail run in the top's south rows" (band-1 to ci-14), "Barrier
-completion, fill hold and checks in shift mode" (base-slice to ci-16) and "Hold of the routed
-top, and the slices' pins" (from pins-slice); the
+completion, fill hold and checks in shift mode" (base-slice to ci-16), "Hold of the routed
+top, and the slices' pins" (pins-slice to top-i-audit) and "The slices' minimum period by ECO,
+and earlier clocks at the top" (from skew-1); the
 drop of both levels is in "Static drop of both levels at 1.25 times peak power".

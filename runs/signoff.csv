@@ -44,8 +44,8 @@ lsq_top,exceptions,8
 lsq_top,hold_slack_ns,0.001495
 lsq_top,max_delays_ns,0.8333
 lsq_top,period_ns,0.8333
-lsq_top,power_mw,49.9879
+lsq_top,power_mw,237.237
 lsq_top,setup_slack_ns,-0.11291
 lsq_top,synth_cells,54555
-lsq_top,timed_endpoints,81350
+lsq_top,timed_endpoints,82630
 lsq_top,wire_length_um,1.92387e+06
