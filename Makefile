@@ -291,9 +291,10 @@ $(TOP_DIR)/lsq_top_SS.lib $(TOP_DIR)/lsq_top_TT.lib $(TOP_DIR)/lsq_top_FF.lib: $
 # slice's late inner paths their SLVT twins in a copy of the routed slice
 # that make builds, with no cell or wire moved (make eco-slice). The top's
 # routed layout stays as make builds it, and its GDS and views take the
-# changed slice (make eco-top). Outside CI; signoff/lsq_slice_eco.toml and
-# signoff/lsq_top_eco.toml judge the result with the specification's
-# limits, the slice's with a [frozen] table against the routed slice.
+# changed slice (make eco-top). Outside CI, make signoff builds both and
+# judges them with signoff/lsq_slice_eco.toml and signoff/lsq_top_eco.toml,
+# which hold the specification's limits, the slice's with a [frozen] table
+# against the routed slice.
 ECO_DIR   := $(BUILD)/eco
 ECO_SLICE := $(ECO_DIR)/lsq_slice
 ECO_TOP   := $(ECO_DIR)/lsq_top
@@ -572,17 +573,16 @@ model:
 # Sign-off
 # --------------------------------------------------------------
 
-# Both levels are rebuilt from empty folders and judged by the sign-off
-# command, the slice first, because the top's levels check reads the
-# slice's run. The project's own checks then read what the command wrote.
-# Every step runs even after another has failed, so that one run lists
-# all the work that is left.
-# make eco-checks runs the project's own checks on the ECO's layouts and
-# their sign-off runs instead.
+# Both levels are rebuilt from empty folders with their ECOs, and the
+# layouts after the ECOs are judged by the sign-off command, the slice
+# first, because the top's levels check reads the slice's run. The
+# project's own checks then read what the command wrote. Every step runs
+# even after another has failed, so that one run lists all the work that
+# is left.
 CHECK_OUT       := $(BUILD)/checks
-SIGNOFF_RUN_lsq_slice ?= lsq_slice
-SIGNOFF_RUN_lsq_top   ?= lsq_top
-ROUTED_DIR      ?= $(BUILD)
+SIGNOFF_RUN_lsq_slice ?= lsq_slice_eco
+SIGNOFF_RUN_lsq_top   ?= lsq_top_eco
+ROUTED_DIR      ?= $(ECO_DIR)
 SIGNOFF_OUT      = $(BUILD)/signoff/$(SIGNOFF_RUN_$(1))
 SIGNOFF_NETLIST  = $(call SIGNOFF_OUT,$(1))/layout/final.v
 SIGNOFF_SPEF     = $(call SIGNOFF_OUT,$(1))/parasitics/$(2).spef
@@ -591,12 +591,15 @@ ROUTED_DB        = $(ROUTED_DIR)/$(1)/final.odb
 .PHONY: signoff own-checks flat-timing slvt-share ir-margin check-routed check-ports clock-slew signoff-sims
 
 signoff:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(foreach level,$(LEVELS),$(call SIGNOFF_OUT,$(level))) $(CHECK_OUT)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(ECO_DIR) $(foreach level,$(LEVELS),$(call SIGNOFF_OUT,$(level))) \
+	    $(CHECK_OUT)
 	$(MAKE) slice
 	$(MAKE) top
+	$(MAKE) eco-slice
+	$(MAKE) eco-top
 	@mkdir -p $(CHECK_OUT); failed=""; \
 	$(foreach level,$(LEVELS),\
-	signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(call SIGNOFF_OUT,$(level)) \
+	signoff run signoff/$(SIGNOFF_RUN_$(level)).toml -j $(SIGNOFF_JOBS) --out $(call SIGNOFF_OUT,$(level)) \
 	    2>&1 | tee $(CHECK_OUT)/signoff_$(level).log || failed="$$failed $(level)";) \
 	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
 	grep -h '^SIGNOFF' $(CHECK_OUT)/signoff_*.log || true; \
@@ -604,11 +607,6 @@ signoff:
 	echo "make signoff: every step passed or is listed as pending"
 
 own-checks: flat-timing slvt-share ir-margin check-routed check-ports clock-slew signoff-sims
-
-.PHONY: eco-checks
-eco-checks:
-	$(MAKE) -k own-checks SIGNOFF_RUN_lsq_slice=lsq_slice_eco SIGNOFF_RUN_lsq_top=lsq_top_eco ROUTED_DIR=$(ECO_DIR) \
-	    CHECK_OUT=$(BUILD)/checks-eco
 
 # Flat timing of the top with every slice netlist and its parasitics, one
 # mode and corner in each session
