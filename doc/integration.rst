@@ -201,7 +201,7 @@ Level          Share   VDD         VSS         Report
 
 The top's worst points are the input port buffers on the south edge's first rows. With the
 slice's drop added and scaled by 1.25, the block reaches 2.339% on VDD and 3.517% on VSS
-against 3% (``make ir-margin``, and ``make eco-checks`` on the ECO's runs).
+against 3% (``make ir-margin`` on the sign-off runs of the layouts after the ECO).
 
 8 Scan and test modes
 =====================
@@ -242,9 +242,10 @@ slice s in bits 16 + 2s and 17 + 2s. A passing run reads 0x0000_0002. The regist
 by reset and the SRAM contents are lost by a run (interface specification, section 7).
 
 The BIST runs of the bench, with and without a planted SRAM fault, pass on the slice's routed
-netlist (``build/signoff/lsq_slice/report.json``, items ``final/test=bist`` and
-``final/test=bist_fault``) and on the top's routed netlist with the slices' (the sign-off's gate
-simulation of the top, 24 of 24 items, in the run log of ``build/signoff/lsq_top``).
+netlist (``build/signoff/lsq_slice_eco/report.json``, items
+``final/test=directed,bist,seed=1`` and ``final/test=bist_fault,sram_fault,seed=1``) and on the
+top's routed netlist with the slices' (the sign-off's gate simulation of the top, 24 of 24
+items, in ``build/signoff/lsq_top_eco/report.json``).
 
 10 Views
 ========
@@ -290,8 +291,8 @@ ECO judged.
 
 The kit has one set of extraction rules, with a single density model, so the extracted wires
 are the same at every corner and one SPEF serves all three. The sign-off's own extraction of
-the slice likewise gives 99.40 pF of wire capacitance at SS, TT and FF
-(``build/signoff/lsq_slice/report.json``). The SRAM macro has only a typical timing view, so
+the slice likewise gives 100.45 pF of wire capacitance at SS, TT and FF
+(``build/signoff/lsq_slice_eco/report.json``). The SRAM macro has only a typical timing view, so
 every path through it is an estimate at SS and FF.
 
 The mode constraints read the sign-off's procedures in ``/opt/signoff/sdc.tcl`` to place the port
@@ -308,8 +309,9 @@ carries one ECO, made as described below: ``eco/slice_period.tcl`` (``make eco-s
 the 28 LVT cells on the late register-to-register paths of a copy of that database their SLVT
 twins, with no cell, fill cell or wire moved, and its SS view reads 824.37 ps. The top's routed
 database is the one that make builds, copied unchanged into ``build/eco/lsq_top/`` with its GDS
-and views against the changed slice (``make eco-top``). ``signoff/lsq_slice_eco.toml`` and
-``signoff/lsq_top_eco.toml`` judge the two levels.
+and views against the changed slice (``make eco-top``). ``make signoff`` rebuilds both levels with
+this ECO, and ``signoff/lsq_slice_eco.toml`` and ``signoff/lsq_top_eco.toml`` judge the two
+levels.
 
 A later ECO is made on the released database, and the RTL and the flow's scripts stay as they are
 at the released commit, so that ``make`` still rebuilds that database. The released database

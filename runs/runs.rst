@@ -230,6 +230,9 @@ lsq_top_eco      top        whole sign-off         -112.9           -2.52       
                                                                                                        audit passed, recorded
 eco-own          top        own checks             -110.6 (flat)    -14.31       +1.1      n/a         on lsq_top_eco and
                                                                                                        lsq_slice_eco, sims pass
+make-signoff-1   both       make signoff, clean    -112.9           -2.52        +1.5      0 DRC       slice SIGNOFF PASS, top
+                            clone, ECOs included                                                       SIGNOFF OPEN, own checks
+                                                                                                       pass or pending, 3 h 27 min
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the sign-off runs signoff-slice-9 (rows
@@ -245,5 +248,6 @@ audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top
 "Straps at half the rail run in the top's south rows" (band-1 to ci-14), "Barrier
 completion, fill hold and checks in shift mode" (base-slice to ci-16), "Hold of the routed
 top, and the slices' pins" (pins-slice to top-i-audit) and "The slices' minimum period by ECO,
-and earlier clocks at the top" (from skew-1); the
+and earlier clocks at the top" (from skew-1) and "The whole sign-off by make, with the ECOs"
+(make-signoff-1); the
 drop of both levels is in "Static drop of both levels at 1.25 times peak power".
