@@ -233,6 +233,8 @@ eco-own          top        own checks             -110.6 (flat)    -14.31      
 make-signoff-1   both       make signoff, clean    -112.9           -2.52        +1.5      0 DRC       slice SIGNOFF PASS, top
                             clone, ECOs included                                                       SIGNOFF OPEN, own checks
                                                                                                        pass or pending, 3 h 27 min
+ci-17            both       CI dry run             -253.2 (route)   n/a          -11.5     9,658       passed in 56 min 7 s at
+                                                                                                       b4a6fe0, empty HOME
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the sign-off runs signoff-slice-9 (rows
