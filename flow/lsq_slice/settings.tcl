@@ -16,9 +16,11 @@ set core_margin        0.27
 set target_utilization 0.62
 set utilization_band   0.05
 
-# SRAMs: upright only, pins facing a logic band, small halo
+# SRAMs: upright only, pins facing a logic band, small halo. The outline
+# was set with 2 um halos. Rows within 0.5 um of the SRAMs give the fill
+# hold's cells 323 um2 more room, and the SRAM pins still route clean.
 set macro_orientations {R0 MY}
-set macro_halo         2.0
+set macro_halo         0.5
 set logic_band         18.0
 
 # Pins: all signal pins on the spine edge, one track apart
@@ -61,8 +63,10 @@ set clock_cluster_diameter 40.0
 set sram_master            fakeram7_64x256
 set sram_clock_pin         clk
 
-# Hold inside a slice reads a few ps worse in flat timing than alone
-set setup_margin       0.0
+# The extracted wires read the paths to the outputs a few ps later than
+# the estimates that repair works on, so repair aims 5 ps past setup.
+# Hold inside a slice reads a few ps worse in flat timing than alone.
+set setup_margin       5.0
 set hold_margin        10.0
 
 # --------------------------------------------------------------
