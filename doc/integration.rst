@@ -14,7 +14,7 @@ and the floorplan and clocking in the specification, sections 11 and 13.
 
 The block is not signed off. The slice after its ECO (section 11) passes its whole sign-off
 run. The top is routed without router violations and meets hold at every corner, but it misses
-setup by 112.9 ps at SS, and its static drop on VSS exceeds its share (section 7). Every open
+setup by 49.8 ps at SS, and its static drop on VSS exceeds its share (section 7). Every open
 item stands in ``signoff/pending``, and the README gives the status. The views of this release
 are those of section 10, and every figure in these notes is read from a file that the build
 writes, which is named beside it under the default build folder ``build/``.
@@ -88,9 +88,9 @@ slew, and ``LEVEL_views.rpt`` also lists them at 0 and 40 ps.
 ==============  ============  ========  ========  ========  ========  ========  ========
 Level           Pin           SS min    SS max    TT min    TT max    FF min    FF max
 ==============  ============  ========  ========  ========  ========  ========  ========
-``lsq_top``     ``core_clk``  332.1     444.6     255.2     343.1     209.4     285.1
-``lsq_top``     ``fab_clk``   178.3     206.2     140.6     163.0     118.1     138.2
-``lsq_slice``   ``clk``       163.0     210.4     125.3     164.5     101.6     138.6
+``lsq_top``     ``core_clk``  346.6     437.5     264.7     336.0     217.4     283.6
+``lsq_top``     ``fab_clk``   176.8     204.1     135.7     160.5     111.7     134.9
+``lsq_slice``   ``clk``       165.9     213.3     127.8     167.6     105.5     141.8
 ==============  ============  ========  ========  ========  ========  ========  ========
 
 All figures are in ps. The slice's figures are the delay from its ``clk`` pin into its own
@@ -193,14 +193,15 @@ table gives the drop of each level, measured on the same DEF as the hand-off.
 =============  ======  ==========  ==========  =============================================
 Level          Share   VDD         VSS         Report
 =============  ======  ==========  ==========  =============================================
-``lsq_top``    2.0%    1.602%      2.601%      ``build/signoff/lsq_top_eco/report.json``,
+``lsq_top``    2.0%    1.902%      2.402%      ``build/signoff/lsq_top_eco/report.json``,
                                                VSS fails
-``lsq_slice``  0.4%    0.269%      0.213%      ``build/signoff/lsq_slice_eco/report.json``,
+``lsq_slice``  0.4%    0.252%      0.220%      ``build/signoff/lsq_slice_eco/report.json``,
                                                pass
 =============  ======  ==========  ==========  =============================================
 
-The top's worst points are the input port buffers on the south edge's first rows. With the
-slice's drop added and scaled by 1.25, the block reaches 2.339% on VDD and 3.517% on VSS
+The top's worst VSS point is the root buffer of the ingress register's clock gate above the
+south edge's rows of input port buffers. With the slice's drop added and scaled by 1.25, the
+block reaches 2.693% on VDD and 3.278% on VSS
 against 3% (``make ir-margin`` on the sign-off runs of the layouts after the ECO).
 
 8 Scan and test modes

@@ -852,6 +852,11 @@ overflowed. The spine's rows were therefore widened within the same die to 75.27
 leaves channels of 5.994 um beside the spine. The top's cells then start at 50.3% of the spine's
 rows. The die and the slices' places are unchanged.
 
+The fill hold, added to the slice after the freeze, brought the slice's cells to 5,261 um2 at the
+start, 64.3% of the 8,182 um2 of rows that 2 um halos leave. The halos were therefore narrowed
+to 0.5 um within the same outline. The rows then hold 8,505 um2, and the slice's cells start at
+61.9% of them.
+
 The die size sets the bump map, which holds five rows of ten bumps, 25 for each rail.
 
 13.1 Port registers and row copies

@@ -235,10 +235,48 @@ make-signoff-1   both       make signoff, clean    -112.9           -2.52       
                                                                                                        pass or pending, 3 h 27 min
 ci-17            both       CI dry run             -253.2 (route)   n/a          -11.5     9,658       passed in 56 min 7 s at
                                                                                                        b4a6fe0, empty HOME
+decode-1         slice      GDS and views          -28.6            -0.29        +7.8      0 DRC       write choice after the
+                                                                                                       decode, not taken
+budget-1         slice      detailed route,        -69.5 (cts)      n/a          n/a       n/a         inputs 45%, fill data 55%,
+                            stopped                                                                    1,036 violations
+budget-2         slice      GDS and views          -38.1            -1.55        +9.9      0 DRC       budget-1, 1 um halos, 67.8%
+budget-3         slice      GDS and views          -35.4            -1.67        +8.1      0 DRC       0.5 um halos, inputs 40%
+budget-4         slice      GDS and views          -24.4            -0.11        +7.1      0 DRC       0.5 um halos, fill data 50%
+halo-1           slice      GDS and views          -7.7             -0.03        +10.2     0 DRC       1 um halos, 67.1% placed
+halo-2           slice      GDS and views          -22.0            -0.08        +7.2      0 DRC       0.5 um halos, 66.1% placed
+halo-3           slice      GDS and views          -4.9             -0.01        +9.7      0 DRC       halo-2 with a 5 ps setup
+                                                                                                       margin, 66.1%, taken
+lead-1           top        GDS and views          -101.3           -5.23        +1.6      4,509       slices' pins 220 ps early
+                                                                                                       at placement, old slice
+lead-2           top        global route, stopped  -137.5 (cts)     -49.72       n/a       11,340      the same at 90 ps
+skew-4           top        global route           -225.5 (GR)      -174.84      -7.2      10,998      tree skew limit 120 ps,
+                                                                                                       old slice
+margin-top       top        global route           -109.2 (cts)     -29.49       +0.9      9,486       lead-1, repair 50 ps past
+                                                                                                       setup
+grt-repair       top        detailed route,        -156.3 (GR)      -127.36      +0.6      4,509       lead-1 with repair on
+                            stopped                                                                    global routes, 279+ faults
+keep-1, keep-2   top        placement              n/a              n/a          n/a       n/a         less kept placement repair,
+                                                                                                       71.7% or more area
+top-s-1          top        GDS and views          -60.4            -0.52        +2.7      2,701       on halo-3's slice, spine
+                                                                                                       71.1% placed, taken
+top-s-2          top        GDS and views          -79.8            -2.58        +2.0      5,804       top-s-1 with lead-1's lead
+area-1 to 4      top        placement              n/a              n/a          n/a       n/a         spine 70.8% to 72.2%
+top-s-1-slack    top        slack check            -49.8            -0.35        +1.8      n/a         21 ends miss, slice after
+                                                                                                       its ECO
+ci-18            both       CI dry run             -220.6 (route)   n/a          -10.8     2,701       passed in 28 min 8 s at
+                                                                                                       1aa6ff4, empty HOME, beside
+                                                                                                       the top's sign-off
+make-signoff-2   both       make signoff, clean    -49.8            -0.35        +1.8      0 DRC       record checks fail, top
+                            clone, ECOs included                                                       open on setup and drop,
+                                                                                                       port check, 2 h 52 min
+record-slice     slice      placement, routing,    +5.5             0            +6.6      n/a         new figures written with
+                            power, slack                                                               --record
+record-top       top        placement, routing,    -49.8            -0.35        +1.8      n/a         new figures written with
+                            power, size, slack                                                         --record
 ===============  =========  =====================  ===============  ===========  ========  ==========  ============================
 
 ``signoff.csv`` holds the main figures of the sign-off runs signoff-slice-9 (rows
-``lsq_slice``), lsq_slice_eco (rows ``lsq_slice_eco``) and lsq_top_eco (rows ``lsq_top``, the
+``lsq_slice``), record-slice (rows ``lsq_slice_eco``) and record-top (rows ``lsq_top``, the
 run taking the level's name), as the sign-off command's ``--record`` option writes them; the
 top's power counts each slice with its own run's power. The run records are
 "First trial of both levels at full size" (through bench-2), "Entry count, RTL freeze and the
@@ -250,6 +288,7 @@ audit" (from top-trial-b), "SLVT twins on the routed top's late paths" (from top
 "Straps at half the rail run in the top's south rows" (band-1 to ci-14), "Barrier
 completion, fill hold and checks in shift mode" (base-slice to ci-16), "Hold of the routed
 top, and the slices' pins" (pins-slice to top-i-audit) and "The slices' minimum period by ECO,
-and earlier clocks at the top" (from skew-1) and "The whole sign-off by make, with the ECOs"
-(make-signoff-1); the
+and earlier clocks at the top" (from skew-1), "The whole sign-off by make, with the ECOs"
+(make-signoff-1) and "The mended RTL's layout, with narrower halos in the slice" (decode-1 to
+record-top); the
 drop of both levels is in "Static drop of both levels at 1.25 times peak power".
