@@ -7,6 +7,10 @@ source flow/common/kit.tcl
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 
+# Repair may size a data inverter up to a clock inverter (CKINVDC), which
+# repeats the signal as any other inverter does.
+lappend repeater_cells CKINV*
+
 set design_file $::env(CHECK_DESIGN)
 if {[file extension $design_file] eq ".def"} {
     read_def $design_file
